@@ -16,6 +16,7 @@
     "rtl/l3d_maint_slot.sv",
     "rtl/l3d_maint.sv",
     "rtl/l3d_steer.sv",
+    "rtl/l3d_return_column.sv",
     "rtl/l3d_return.sv",
     "rtl/l3d_config.sv",
     "rtl/l3d_mbist.sv",

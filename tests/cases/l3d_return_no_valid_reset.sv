@@ -29,27 +29,45 @@ module l3d_return
   output logic [2:0]           ret_status
 );
 
-  // COLUMN PAIR MERGE
-  // Banks j and j+4 face each other across the spine, so each pair merges before the column trunk.
-  logic [3:0][511:0] pair_data;
-  logic [3:0][1:0]   pair_status;
+  // COLUMN MERGE
+  // Banks j and j+4 face each other across the spine and merge at their column. Columns 0 and 1
+  // form the west trunk and columns 3 and 2 the east trunk, which meet at the return register.
+  // Each column is its own module so that synthesis keeps the chain and the placer puts each
+  // merge at its column; a flat four-way merge in the spine's middle overflowed global routing.
+  logic [3:0][511:0] trunk_data;
+  logic [3:0][1:0]   trunk_status;
 
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      pair_data[column] = ({512{rsp_valid[column]}} & rsp_data[column])
-                        | ({512{rsp_valid[column+4]}} & rsp_data[column+4]);
-      pair_status[column] = ({2{rsp_valid[column]}} & rsp_status[column])
-                          | ({2{rsp_valid[column+4]}} & rsp_status[column+4]);
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    logic [511:0] upstream_data;
+    logic [1:0]   upstream_status;
+
+    if (column == 0 || column == 3) begin : g_end
+      assign upstream_data = '0;
+      assign upstream_status = '0;
+    end else begin : g_inner
+      assign upstream_data = trunk_data[column == 1 ? 0 : 3];
+      assign upstream_status = trunk_status[column == 1 ? 0 : 3];
     end
+
+    l3d_return_column #(
+      .FIRST(column == 0 || column == 3)
+    ) u_column (
+      .trunk_data(upstream_data),
+      .trunk_status(upstream_status),
+      .rsp_valid({rsp_valid[column+4], rsp_valid[column]}),
+      .rsp_data({rsp_data[column+4], rsp_data[column]}),
+      .rsp_status({rsp_status[column+4], rsp_status[column]}),
+      .merged_data(trunk_data[column]),
+      .merged_status(trunk_status[column])
+    );
   end
 
-  // COLUMN MERGE
   logic [511:0] bank_data;
   logic [1:0]   bank_status;
   logic [511:0] merged_data;
 
-  assign bank_data = pair_data[0] | pair_data[1] | pair_data[2] | pair_data[3];
-  assign bank_status = pair_status[0] | pair_status[1] | pair_status[2] | pair_status[3];
+  assign bank_data = trunk_data[1] | trunk_data[2];
+  assign bank_status = trunk_status[1] | trunk_status[2];
   assign merged_data = {bank_data[511:64], bank_data[63:0] | ({64{info_cfg_read}} & info_cfg_data)};
 
   // RETURN REGISTER
