@@ -207,3 +207,16 @@ bank, and is kept here under the same rules.
        cell, are freed for hold repair at both levels.
      - tree stage of the bank (bank-grt-4 fails, bank-route-1 passes with
        1,025 hold buffers and no hold miss)
+   * - R18
+     - The return merge of the four columns was written as one expression,
+       which synthesis mapped to 448 OR4 gates in the middle of the spine.
+       Both 512-bit bundles of each side then ran to the centre, and 1,728
+       of the 3,482 nets crossing the spine's middle were the merge's. Global
+       route of the top overflowed there by 5,064.
+     - high
+     - Each column is a module of its own, kept by the hierarchical
+       synthesis, and the outer column of each side merges into the inner
+       one, as the return merge section states. The nets crossing the
+       spine's middle fell to 2,047 on the placed top.
+     - top global route (slice-route-1 shows the fault, slice-route-2 the
+       fix)

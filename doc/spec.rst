@@ -1138,11 +1138,12 @@ runs every bench run on the synthesized and the final netlist.
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 9820021, the last change to rtl/. Its last
+The RTL is frozen as of commit 5a0e81c, the last change to rtl/. Its last
 changes came from runs and tests: the flips behind the bank input register and
 the shallow clock-gate enable (setup after the tree, run bank-grt-2), the
 maintenance unit's cross-spine loops (placed top timing) and its Icarus
-rewrites (four-state reset check). Any later change needs a reason from a
+rewrites (four-state reset check), and the return merge chained by column
+(top global route, design review R18). Any later change needs a reason from a
 report, a review or a failing test, and a row in the design review table.
 
 At freeze the bank is 12,865 cells at synthesis, 14,379 placed and 16,398 with
