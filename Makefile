@@ -195,7 +195,10 @@ $(eval $(call picture,l3d_slice,900,590))
 runs/l3d_bank_routed.png: $(BANK_RESULTS)/6_final.gds scripts/picture_gds.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=540 -rd height=720 -r scripts/picture_gds.py
 
-pictures: runs/l3d_bank_placed.png runs/l3d_slice_placed.png runs/l3d_bank_routed.png
+runs/l3d_slice_routed.png: $(SLICE_RESULTS)/6_final.gds scripts/picture_gds.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=900 -rd height=726 -r scripts/picture_gds.py
+
+pictures: runs/l3d_bank_placed.png runs/l3d_slice_placed.png runs/l3d_bank_routed.png runs/l3d_slice_routed.png
 
 clean:
 	rm -rf $(BUILD)/*

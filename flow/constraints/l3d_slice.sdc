@@ -21,6 +21,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST CONTROLS
+# In the at-speed modes the scan inputs reach only the SI pins at the head of each chain, which
+# scan_en masks, so they are held too. The banks' views carry their scan_in arcs whatever the mode,
+# and chains 4 to 35 run straight from the ports into the banks (-252 ps at SS, slice-route-2).
+set scan_inputs [get_ports scan_in*]
+
 # The MBIST select has no port. It is the sequencer's running register, which steers the SRAM pins
 # at the bist_mode pin of every bank, so it is held at those pins: synthesis names the flop after
 # whichever of its outputs it keeps, and whether QN reads the select or its inverse follows mapping.
@@ -30,16 +35,19 @@ switch $mode {
   func {
     # Functional operation: scan flops take D and the SRAM pins come from the functional path.
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $scan_inputs
     set_case_analysis 0 $bist_select
   }
   mbist {
     # At-speed MBIST: the collars drive the SRAM pins, scan is off.
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $scan_inputs
     set_case_analysis 1 $bist_select
   }
   capture {
     # Scan capture at speed: flops take D, either source of the SRAM pins can be live.
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $scan_inputs
   }
   shift {
     # Scan shift at 100 MHz: every flop takes its scan input.

@@ -12,7 +12,15 @@ set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # SCAN CHAINS
-set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+# The flow's union of modes times the scan inputs at 1 ns as well. Those of the banks' chains pass
+# the bank's hold delay before the first flop and missed by 250 ps there, so in the flow they get
+# the same early arrival as scan_en. Their hold check is unchanged.
+if {$mode eq "flow"} {
+  set scan_input_budget [expr {-9 * $period}]
+} else {
+  set scan_input_budget $budget
+}
+set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

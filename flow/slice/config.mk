@@ -80,6 +80,9 @@ export MAX_ROUTING_LAYER = M7
 # whose violations are counted and listed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
+# The platform has no antenna diode, so the repair can change nothing, and with overflow left after
+# global route its attempt dropped the routes, after which the stage stopped (EST-0005, slice-route-2).
+export SKIP_ANTENNA_REPAIR = 1
 # Repair on global-route parasitics stalled in the bank for over 20 minutes (bank-route-1).
 export SKIP_INCREMENTAL_REPAIR = 1
 # The detailed router stops after ten passes, so that a congested pass ends with its violations
