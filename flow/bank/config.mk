@@ -45,7 +45,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* H
 # FLOORPLAN
 # Outline and band height are derived in floorplan.tcl.
 export DIE_AREA = 0 0 108.0 143.64
-export CORE_AREA = 0 0 108.0 143.64
+# The rows start a row pair above the south edge, whose rail would lie half outside the die.
+export CORE_AREA = 0 0.54 108.0 143.64
 export FOOTPRINT_TCL = $(L3D_BANK_FLOW)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(L3D_BANK_FLOW)/scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(L3D_BANK_FLOW)/floorplan.tcl
@@ -74,29 +75,32 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The layer settings are read at the floorplan and again ahead of global route.
 export FASTROUTE_TCL = $(L3D_BANK_FLOW)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(L3D_BANK_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(L3D_BANK_FLOW)/sram_clock_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# In bank-route-2 global route held at about 100 overflow from its 20th iteration on, up to five
+# tracks on an edge in the mouths of the middle and east channels, which is within the 25% of the
+# tracks it holds back. It stops after ten iterations with its overflow, which detailed route takes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # repair_design on global-route parasitics stalled for over 20 minutes at its 3,000th net after a
 # clean route (bank-route-1). The tree stage leaves setup and hold met, and the last misses are
 # mended on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The antenna pass after a global route with overflow left the flow without routes to estimate
+# (bank-route-2). ASAP7 has no antenna rules and no diode, so the pass is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 # In bank-route-1 the detailed router reached 17 violations by its tenth pass and held there, all
 # between a port's wire and the via stack of the supply strap one track beside it. It stops after
 # ten passes, and the violations are counted and listed.
 export DETAILED_ROUTE_END_ITERATION = 10
-
-# FINAL REPORT
-# The first row's VSS rail lies on the die's edge, half outside it, and pdngen left it without vias,
-# so the flow's own drop analysis of VSS stops on 372 unconnected cells (bank-route-1). That analysis
-# is left to sign-off, which reports the fault, until the core starts a row pair above the edge.
-export GND_NETS_VOLTAGES =
 
 # GDS
 # The SRAM is an abstract without layout, so the merge leaves its cell empty.
 export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # REPAIR
+# Routed parasitics took up to 72 ps of setup slack that the tree stage had shown (bank-route-1),
+# so setup is repaired there with 50 ps in hand.
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 50

@@ -20,6 +20,7 @@
 #   rows for 54% utilisation              2,431.3 / 0.54   =      4,502.4 um2
 #   band height                           4,502.4 / 108.0  =        41.69 um
 #   up to whole 0.54 um row pairs, 78 pairs                =        42.12 um   (53.4%)
+#   less the row pair under the core (CORE_AREA), 77 pairs  =        41.58 um   (54.1%)
 #
 # OUTLINE
 #   width   5 x 16.72 + 3 channels of about 8.1            =       108.0 um   (250 x 0.432)
@@ -42,6 +43,9 @@ set sram_width 16.72
 set sram_height 42.0
 
 # BAND
+# The rows start a row pair above the south edge, since a rail on the edge lies half outside the die
+# and gets no vias. The band still ends at 42.12 um: with the gap above it cut to 4.86 um, global
+# route held at about 100 overflow in the channel mouths (bank-route-2).
 set band_height 42.12
 set band_top [expr {round($band_height * $dbu)}]
 set row_gap 6.0

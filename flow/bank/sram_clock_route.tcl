@@ -1,0 +1,55 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK NETS
+# The global router keeps a clock net on the clock layers only if it drives no register clock pin.
+# An SRAM clock pin counts as one, so the SRAM clock nets were routed as signals on M2 and M3, with
+# 476 ps of slew at the pin (bank-route-1). They are routed again by themselves with the signal
+# layers narrowed to M4 and M5. The router redoes a net only when its pins change, so each SRAM
+# pin leaves its net for one incremental pass and rejoins it for the next.
+set sram_rule [$block findNonDefaultRule sram_clock]
+set sram_pins {}
+foreach net [$block getNets] {
+  if {[string match sram_clock_* [$net getName]]} {
+    $net setNonDefaultRule $sram_rule
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins [list $iterm $net]
+      }
+    }
+  }
+}
+
+set_routing_layers -signal $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+foreach pair $sram_pins {
+  [lindex $pair 0] disconnect
+}
+global_route -end_incremental
+global_route -start_incremental
+foreach pair $sram_pins {
+  [lindex $pair 0] connect [lindex $pair 1]
+}
+global_route -end_incremental -verbose
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CHECK
+# A guide below M4 away from the buffer's own via stack means the reroute failed.
+foreach pair $sram_pins {
+  set net [lindex $pair 1]
+  set layers {}
+  foreach guide [$net getGuides] {
+    dict incr layers [[$guide getLayer] getName]
+  }
+  puts "[$net getName] guides: $layers"
+  if {[dict exists $layers M2] && [dict get $layers M2] > 2 || [dict exists $layers M3] && [dict get $layers M3] > 2} {
+    error "[$net getName] still runs on M2 or M3"
+  }
+}
+write_guides $::env(RESULTS_DIR)/route.guide
+
+estimate_parasitics -global_routing
+foreach pair $sram_pins {
+  set pin [get_pins -of_objects [get_nets [[lindex $pair 1] getName]] -filter "direction==input"]
+  puts [format "%s: arrival %.0f ps, slew %.0f ps at SS (global route, at the layer's own width)" \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
