@@ -107,7 +107,7 @@ if {$needed > $register_arrival} {
   lassign [[lindex $tree_loads 0] getAvgXY] found root_x root_y
   set chain_net $root_net
   while {$register_arrival < $needed - 8.0 && $chain < 24} {
-    set stage [odb::dbInst_create $block $chain_master "clock_delay_$chain"]
+    set stage [odb::dbInst_create $block $chain_master "clock_delay_buffer_$chain"]
     set stage_net [odb::dbNet_create $block "clock_delay_$chain"]
     $stage_net setSigType CLOCK
     [$stage findITerm A] connect $chain_net
