@@ -133,7 +133,25 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 5,064 at the tenth iteration
      - not routed yet
      - 176,181
+   * - slice-route-2
+     - l3d_slice
+     - detailed route, stopped after its first pass
+     - -252.1 (tree, own session), -268.7 (global route)
+     - -7.45 (tree), -22.6 (global route)
+     - repaired at the 20 ps margin with 5,613 buffers (tree)
+     - 38 after 20 iterations
+     - 27,843 after the router's first pass
+     - 176,181
+   * - bank-route-2
+     - l3d_bank
+     - GDS
+     - -102.5 (sign-off, func, SS)
+     - -0.51 (sign-off, func, SS)
+     - -36.5 at SRAM write pins (sign-off, FF)
+     - about 100 at the tenth iteration
+     - 35 router violations, 2 LVS shorts
+     - 15,513
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
-slice-route-1.rst.
+slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst.

@@ -13,22 +13,22 @@ are in doc/.
 
 ![The routed bank partition](runs/l3d_bank_routed.png)
 
-The routed bank partition (run bank-route-1, drawn from its GDS): the logic band along the port edge, the nine
+The routed bank partition (run bank-route-2, drawn from its GDS): the logic band along the port edge, the nine
 SRAMs in two rows above it with routing gaps between the rows, the lower row's empty slot beside the west channel,
 and the SRAM nets coming down on M5 over the macros and in the channels. The bank is 108 x 143.64 um. Its placed
-cells are in runs/l3d_bank_placed.png; runs/l3d_slice_placed.png is the top of an earlier run (slice-place-2,
-40.5 um spine).
+cells are in runs/l3d_bank_placed.png, and runs/l3d_slice_placed.png is the placed top of slice-route-2, with its
+logic gathered in the middle of the 85.32 um spine and the ring stages at its two ends.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze). The bank partition is routed to GDS (run bank-route-1) with
-17 router violations, a floating VSS rail in its first row and timing misses, of which the largest is hold at the
-SRAM write pins, whose clock nets were routed as signal nets. The bank's full `signoff run` (bank-signoff-1, third run)
-ends OPEN: 22 checks pass, gatesim on both netlists among them, and grid, routing, IR, slack and electrical are
-open with their figures in signoff/pending. The top is placed with its tree and is in routing
-(run slice-route-1), so the top's GDS, the full `signoff run` of the top and the scan shift through the top's
-chains are not done yet. A first flat timing run across both levels, with the top after its tree, misses setup by
-459 ps at SS and hold by 235 ps at FF (run flat-timing-1).
+The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze). The bank partition
+is routed to GDS (run bank-route-2, which fixed the first row's floating VSS rail and the drop of bank-route-1). Its
+full `signoff run` (bank-signoff-2) ends OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48%
+on VDD) among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their
+figures in signoff/pending. The top (slice-route-2) is placed, has its tree balanced to the routed bank's views and
+is globally routed with 38 overflow; its detailed route was stopped after the first of ten passes with 27,843
+violations, so the top has no routed database, GDS or `signoff run` yet. The scan shift through all 36 chains passes
+and flat timing ran on the top at global route, with estimated parasitics (runs/flat-timing-2.rst).
 
 signoff/pending lists each known miss with its figure. The figures below come from the runs named, which
 runs/README.rst lists; figures that rest on the typical-only SRAM timing view or the abstract SRAM model are
@@ -40,22 +40,22 @@ estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL) |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 | bench mbist (RTL) |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | signoff mutants (CI) |
-| Bench coverage of lines and branches | 90% | 100% of lines, 99.6% of branches (one exclusion) | signoff coverage (CI) |
-| Bank setup slack at SS, flow mode, extracted | not negative | -65.6 ps, TNS -7.18 ns | bank-route-1 |
-| Bank hold slack at FF | not negative | -100.7 ps at SRAM write pins (SRAM clock slew 476 ps) | bank-route-1 |
-| Top setup slack at SS, after the tree | not negative | -96.4 ps, TNS -0.58 ns on 15 endpoints | slice-route-1 |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants on the frozen RTL |
+| Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
+| Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2 |
+| Bank hold slack at FF | not negative | -36.5 ps at SRAM write pins, 80 endpoints | bank-signoff-2 |
+| Top setup slack at SS | not negative | -252.1 ps after the tree (bank scan inputs, since held in the at-speed modes), -268.7 ps at global route (a ring input) | slice-route-2 |
 | SRAM-pin setup slack in func at SS | at least 25 ps | +28.5 ps in the routed bank (estimate, typical-only SRAM view) | `make sram-pins` on bank-route-1 |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, shift simulation passes on the routed netlist | `make scan-bank` on bank-route-1 |
-| Top scan chains | 4, at most 1,500 flops | 4 of 1,082 | slice-route-1 (stitched, not yet simulated) |
-| SLVT share | at most 25% of cells | bank 12.1% routed | `make slvt-share` on bank-route-1 |
+| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains (banks of bank-route-1) | `scripts/scan_shift.py` on slice-route-2 at global route |
+| SLVT share | at most 25% of cells | bank 12.1% routed (bank-route-1); top 20.4% at global route (slice-route-2) | `scripts/slvt_share.py` |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | global route 0 overflow; 17 router violations | bank-route-1 |
-| Top routing | no overflow | 5,064 overflow at the tenth iteration | slice-route-1 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | not run; the bank's first-row VSS rail has no vias | bank-route-1 |
-| Cells per bank | about 22,000 (estimate) | 12,865 at synthesis, 16,398 routed | bank-route-1 |
-| Cells at the top | about 16,000 (estimate) | 26,797 at synthesis, 43,377 after the tree and hold repair | slice-route-1 |
-| Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-1 |
+| Bank routing | no overflow, no violations | about 100 overflow; 35 router violations, two LVS shorts | bank-route-2, bank-signoff-2 |
+| Top routing | no overflow | 38 overflow after 20 iterations; 27,843 violations after the router's first pass, stopped | slice-route-2 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.48% VDD, 0.31% VSS; top not run | bank-signoff-2 |
+| Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
+| Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 40,874 after the tree and hold repair, besides 3,406 taps | slice-route-2 |
+| Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-2 |
 
 `DECODE_LANES` is 8, the largest setting, which comes nearest the estimate of 22,000 cells a bank. At 4 lanes all
 seven runs of `make lanes4` pass.
