@@ -50,6 +50,15 @@ overflow that global route leaves in the channel mouths: the wide SRAM clock rul
 tracks. The worst setup path starts at ``rd_q``, whose flops now drive their loads with 256 ps of slew, and most
 slew misses sit on the scan enables of ``rd_q`` and their buffer tree, which the 20% margin did not cover.
 
+The project's own checks on the routed database: the SRAM-pin setup slack in func at SS is +77.3 ps (limit 25,
++28.5 in bank-route-1; an estimate, since it rests on the typical-only SRAM view), after the check rejected the
+same database under a 900 ps uncertainty, and the SLVT share is 12.8% of 16,725 cells.
+
+.. code-block:: text
+
+   PASS SRAM pin slack: worst 77.3 ps at g_macro[6].u_sram.u_macro/wd_in[56] (limit 25), 666 pins on 9 macros
+   PASS SLVT share: 12.8% of cells (2142 of 16725, limit 25%), 11.7% of area (291.1 of 2478.4 um2)
+
 Next for the bank: the SRAM clock rule on M5 only above the band (or the stock width with a buffer nearer the
 pin), so that global route converges again; a slew margin of about 35%; a second tap pass for the SRAM clocks,
 seven of which arrive 25 to 35 ps after the register mean; repair of rd_q to rsp_status at the tree stage; and the

@@ -45,10 +45,10 @@ estimates.
 | Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2 |
 | Bank hold slack at FF | not negative | -36.5 ps at SRAM write pins, 80 endpoints | bank-signoff-2 |
 | Top setup slack at SS | not negative | -252.1 ps after the tree (bank scan inputs, since held in the at-speed modes), -268.7 ps at global route (a ring input) | slice-route-2 |
-| SRAM-pin setup slack in func at SS | at least 25 ps | +28.5 ps in the routed bank (estimate, typical-only SRAM view) | `make sram-pins` on bank-route-1 |
+| SRAM-pin setup slack in func at SS | at least 25 ps | +77.3 ps in the routed bank (estimate, typical-only SRAM view) | `scripts/sram_pin_slack.tcl` on bank-route-2 |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, shift simulation passes on the routed netlist | `make scan-bank` on bank-route-1 |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains (banks of bank-route-1) | `scripts/scan_shift.py` on slice-route-2 at global route |
-| SLVT share | at most 25% of cells | bank 12.1% routed (bank-route-1); top 20.4% at global route (slice-route-2) | `scripts/slvt_share.py` |
+| SLVT share | at most 25% of cells | bank 12.8% routed (bank-route-2); top 20.4% at global route (slice-route-2) | `scripts/slvt_share.py` |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
 | Bank routing | no overflow, no violations | about 100 overflow; 35 router violations, two LVS shorts | bank-route-2, bank-signoff-2 |
 | Top routing | no overflow | 38 overflow after 20 iterations; 27,843 violations after the router's first pass, stopped | slice-route-2 |
