@@ -754,8 +754,19 @@ carry 10% instead, and its 218 ps clock to output is timed as 240 ps.
 
 ``clk`` enters at the middle of the north edge and is driven to the centre of
 the spine, then to the eight bank clock pins and the spine registers. The top
-tree is balanced to the insertion delay that the bank views give. The SRAM
-clock pins hang on the bank's register tree.
+tree is balanced to the insertion delay that the bank views give. Each bank
+clock pin has a buffer of its own in the spine row beside it, on the tap of the
+register tree that brings it in that delay ahead of the top's registers. The
+routed bank's insertion (350 ps at SS) is more than the register tree alone
+leaves room for, so the register tree starts behind a chain of buffers that
+puts its mean arrival at the latest bank pin's earliest arrival plus that
+insertion (779 ps at SS in slice-route-2). The SRAM clock pins hang on the
+bank's register tree.
+
+In the at-speed modes the scan inputs are held as well as ``scan_en``. They
+reach only the SI pins at the head of each chain, which ``scan_en`` masks, but
+chains 4 to 35 run from the ports straight into the banks, whose timing views
+keep their scan arcs in every mode.
 
 Scan
 ====
