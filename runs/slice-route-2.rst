@@ -100,6 +100,10 @@ Neither was read from the violation markers, which the router writes only when i
 from this database's global route (5_1_grt.odb) with the grid's M5 to M8 connections thinned or given M6 and M7
 straps of their own, and the router's progress read after its second pass.
 
+A second attempt from the same global route on twelve threads, with the router set on the command line to end
+early, repeated the first pass exactly (27,843 violations, in 33 minutes), but that setting still allows a second
+pass, and the session ended during it. The violation markers were again not written.
+
 Not done in this run: detailed route, GDS, the top's sign-off run, and flat timing on extracted parasitics.
 
 Checks on the database at global route
