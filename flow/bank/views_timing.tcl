@@ -22,10 +22,16 @@ if {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""} {
   read_spef $::env(BANK_SPEF)
   set_propagated_clock [all_clocks]
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
   if {[llength [get_cells -quiet clkbuf_*]] > 0} {
     set_propagated_clock [all_clocks]
   }
+
+  # The clocks are propagated ahead of the estimate, and the tree is estimated on M5 as the bank's
+  # clock tree stage does. The view of the bank with its tree then gives 282 ps of insertion at SS,
+  # against 281 ps from the routed bank (bank-route-2). Estimated before the clocks were propagated
+  # and with the platform's clock wire, it gave 180 ps.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 }
 write_timing_model -library_name l3d_bank_$corner -cell_name l3d_bank $::env(BANK_LIB)
