@@ -440,6 +440,18 @@ mismatch sets the macro's sticky fail flag and, on the first failure since
 ``bist_clear``, records the address. ``bist_clear`` is registered and clears
 the flags and addresses one edge later.
 
+Reset
+-----
+
+``rst`` is synchronous. An edge that samples it high takes no access from
+``cmd_*``, ``mnt_*`` or the BIST inputs, so a FILL in that cycle is not written.
+The same edge clears ``rsp_valid``, ``mnt_done``, the BIST fail flags and the
+first failing addresses. An access taken at edge A therefore gives its result at
+A + 3 only if none of the edges A + 1 to A + 3 samples ``rst`` high. The SRAM
+contents are kept, so a read taken at the first edge after reset returns the
+data written before it. At the top the banks leave reset one cycle after the
+steering (see Top units, Reset), so no access reaches a bank in reset there.
+
 SRAM models
 -----------
 
@@ -448,9 +460,10 @@ every simulation uses our own model, tb/fakeram_256x64.sv, under the same
 module name. It has the kit's ports and timing. A write replaces the row, the
 array starts unknown, and ``rd_out`` takes the row's value before the write in
 every cycle with ``ce_in`` high. Its fault hook reads the package
-``l3d_fault_pkg`` (tb/l3d_fault_pkg.sv), in which ``fault_path`` names the one
-faulty macro (%m, empty for none), ``fault_bit`` the bit and ``fault_value`` the
-value that the bit is stuck at.
+``l3d_fault_pkg`` (tb/l3d_fault_pkg.sv), which holds up to four stuck cells.
+For cell i, ``fault_path[i]`` names the faulty macro (%m, empty for none),
+``fault_bit[i]`` the bit and ``fault_value[i]`` the value that the bit is stuck
+at. A stuck bit reads the same at every address of its macro.
 
 Top units
 =========
@@ -1059,13 +1072,18 @@ against its own model of this specification. It has one run for each plusarg
    * - mbist
      - MBIST on all 72 macros passes, MBIST_CYCLES, every line POISONED
        afterwards, READ and EVICT REJECTED and FILL dropped and counted during
-       the test, configuration served, a start during a pending write-back
+       the test, configuration served, a start during a pending write-back,
+       results unchanged by later reads of every bank
    * - mbist_fault
-     - one stuck bit in one macro through ``l3d_fault_pkg``, MBIST fails on
-       that macro alone with its first failing address
+     - stuck bits through ``l3d_fault_pkg``, one macro at a time and then four
+       macros at once: MBIST fails on those macros alone, each with its first
+       failing address (also for a cell that fails last at address 255), and
+       the next start clears every flag
    * - ecc
      - injected single flips on every position class, bursts, double flips,
-       poisoned FILLs with and without flips, ones then zeros on one line
+       poisoned FILLs with and without flips, ones then zeros on one line, and
+       in each word a stuck cell with two flips whose syndrome is the word's
+       poison pattern, which reads POISONED
    * - history
      - counting, threshold, disable handshake, full list, stuck cells with
        scrubbing off and under back-to-back traffic, EVICT during a repair,
@@ -1080,6 +1098,14 @@ against its own model of this specification. It has one run for each plusarg
    * - reset
      - reset alone in mid-traffic, outputs low, state cleared and SRAM kept,
        a request in the first accepted cycle
+
+The slice delays the banks' reset behind its own, so the bank's reset rules
+(Bank partition, Reset) never show at the slice's ports. A small bench of the
+bank alone (tb/l3d_bank_tb.sv, run ``reset``), which the bank's sign-off
+configuration adds to the slice bench, checks them at the bank's ports: resets
+of one to four cycles in a stream of reads, with a FILL, a maintenance READ and
+a READ in the reset cycles, and a read in the first cycle after reset. It is
+written for 8 lanes.
 
 The bench prints three figures. At ``DECODE_LANES`` 8 in RTL simulation they
 are:

@@ -47,6 +47,13 @@ load_ff = 5.0
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# BANK BENCH
+# The slice holds the banks in reset a cycle longer than its steering, so their reset shows only here.
+[[extra_bench]]
+top = "l3d_bank_tb"
+files = ["tb/l3d_fault_pkg.sv", "tb/l3d_bank_tb.sv"]
+plusargs = ["+test=reset"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -12,6 +12,11 @@ module fakeram_256x64 (
   logic [63:0] stored;
   string instance_path;
 
+  // The key of a planted path is worked out once when the path changes, because parsing it on
+  // every read of all 72 macros made the fault runs more than ten times slower.
+  string fault_seen [l3d_fault_pkg::CELLS];
+  bit fault_here [l3d_fault_pkg::CELLS];
+
   // A macro is known by its bank and macro numbers, read from its path. A netlist's path holds escaped
   // names, and a flattened one prefixes them, so the path itself cannot be compared.
   function automatic string macro_key(input string path);
@@ -37,14 +42,24 @@ module fakeram_256x64 (
     for (int row = 0; row < 256; row++) begin
       mem[row] = 'x;
     end
+    for (int index = 0; index < l3d_fault_pkg::CELLS; index++) begin
+      fault_seen[index] = "";
+      fault_here[index] = 1'b0;
+    end
   end
 
-  // STUCK CELL
+  // STUCK CELLS
   function automatic logic [63:0] apply_fault(input logic [63:0] value);
     logic [63:0] result;
     result = value;
-    if (l3d_fault_pkg::fault_path != "" && macro_key(l3d_fault_pkg::fault_path) == instance_path) begin
-      result[l3d_fault_pkg::fault_bit] = l3d_fault_pkg::fault_value;
+    for (int index = 0; index < l3d_fault_pkg::CELLS; index++) begin
+      if (l3d_fault_pkg::fault_path[index] != fault_seen[index]) begin
+        fault_seen[index] = l3d_fault_pkg::fault_path[index];
+        fault_here[index] = (fault_seen[index] != "") && (macro_key(fault_seen[index]) == instance_path);
+      end
+      if (fault_here[index]) begin
+        result[l3d_fault_pkg::fault_bit[index]] = l3d_fault_pkg::fault_value[index];
+      end
     end
     return result;
   endfunction

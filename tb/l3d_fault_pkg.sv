@@ -1,8 +1,11 @@
-// Bench settings that plant a stuck cell in one SRAM model.
+// Bench settings that plant stuck cells in the SRAM models.
 package l3d_fault_pkg;
 
-  string fault_path = "";
-  int fault_bit = 0;
-  bit fault_value = 1'b0;
+  localparam int CELLS = 4;
+
+  // Cell i is in the macro at fault_path[i] (empty for none)
+  string fault_path [CELLS];
+  int fault_bit [CELLS];
+  bit fault_value [CELLS];
 
 endpackage

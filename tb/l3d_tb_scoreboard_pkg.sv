@@ -41,6 +41,13 @@ package l3d_tb_scoreboard_pkg;
   localparam int KIND_VALUE = 1;
   localparam int KIND_CAPTURE = 2;
 
+  typedef struct {
+    int bank;
+    int macro;
+    int bit_index;
+    bit value;
+  } stuck_cell_t;
+
   class expected_return;
     int unsigned serial;
     longint issued;
@@ -84,12 +91,8 @@ package l3d_tb_scoreboard_pkg;
     int corrupt_writes [LINES];        // writes that read back CORRECTED
     bit scrub_seen;
 
-    // STUCK CELL
-    bit fault_on;
-    int fault_bank;
-    int fault_macro;
-    int fault_bit;
-    bit fault_value;
+    // STUCK CELLS
+    stuck_cell_t stuck_cells [$];
 
     // DISABLED LIST
     bit list_valid [LIST_SLOTS];
@@ -134,11 +137,7 @@ package l3d_tb_scoreboard_pkg;
         list_line[slot] = '0;
       end
       scrub_seen = 1'b0;
-      fault_on = 1'b0;
-      fault_bank = 0;
-      fault_macro = 0;
-      fault_bit = 0;
-      fault_value = 1'b0;
+      stuck_cells.delete();
       threshold_floor = 2;
       next_serial = 0;
       pending.delete();
@@ -151,12 +150,23 @@ package l3d_tb_scoreboard_pkg;
       repaired_reads = 0;
     endfunction
 
-    // The macro model forces the stuck bit on every read of its macro.
+    // The macro model forces each stuck bit on every read of its macro.
     function row_t as_read(int line, row_t row);
       row_t result;
       result = row;
-      if (fault_on && (line % 8) == fault_bank) result[64*fault_macro + fault_bit] = fault_value;
+      foreach (stuck_cells[index]) begin
+        if ((line % 8) == stuck_cells[index].bank) begin
+          result[64*stuck_cells[index].macro + stuck_cells[index].bit_index] = stuck_cells[index].value;
+        end
+      end
       return result;
+    endfunction
+
+    function bit on_stuck_bank(int line);
+      foreach (stuck_cells[index]) begin
+        if ((line % 8) == stuck_cells[index].bank) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function bit [1:0] read_status(int line, row_t row);
@@ -198,7 +208,7 @@ package l3d_tb_scoreboard_pkg;
     // A line may be requested only after enough corrupt writes, or when it sits on the stuck cell.
     function bit eligible(int line);
       if (listed(line)) return 1'b0;
-      if (fault_on && (line % 8) == fault_bank && corrupt_writes[line] >= 1) return 1'b1;
+      if (on_stuck_bank(line) && corrupt_writes[line] >= 1) return 1'b1;
       return corrupt_writes[line] >= threshold_floor;
     endfunction
 

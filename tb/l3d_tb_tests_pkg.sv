@@ -456,16 +456,30 @@ package l3d_tb_tests_pkg;
       send_cfg_write(REG_INJECT, inject_word(flip0, flip1));
     endtask
 
-    // One stuck cell, in the SRAM model and in the bench's copy of it
+    // Stuck cells, in the SRAM models and in the bench's copy of them; an empty list removes them
+    function void plant_faults(stuck_cell_t cells [$]);
+      if (cells.size() > l3d_fault_pkg::CELLS) begin
+        board.fail(cycle, $sformatf("bench: %0d stuck cells planted, at most %0d", cells.size(), l3d_fault_pkg::CELLS));
+      end
+      for (int index = 0; index < l3d_fault_pkg::CELLS; index++) begin
+        if (index < cells.size()) begin
+          l3d_fault_pkg::fault_path[index] = $sformatf("l3d_slice_tb.dut.u_bank%0d.g_macro[%0d].u_sram.u_macro", cells[index].bank, cells[index].macro);
+          l3d_fault_pkg::fault_bit[index] = cells[index].bit_index;
+          l3d_fault_pkg::fault_value[index] = cells[index].value;
+        end else begin
+          l3d_fault_pkg::fault_path[index] = "";
+        end
+      end
+      board.stuck_cells = cells;
+    endfunction
+
     function void plant_fault(int bank, int macro, int bit_index, bit value);
-      l3d_fault_pkg::fault_path = $sformatf("l3d_slice_tb.dut.u_bank%0d.g_macro[%0d].u_sram.u_macro", bank, macro);
-      l3d_fault_pkg::fault_bit = bit_index;
-      l3d_fault_pkg::fault_value = value;
-      board.fault_on = 1'b1;
-      board.fault_bank = bank;
-      board.fault_macro = macro;
-      board.fault_bit = bit_index;
-      board.fault_value = value;
+      plant_faults('{'{bank, macro, bit_index, value}});
+    endfunction
+
+    function void remove_faults();
+      stuck_cell_t none [$];
+      plant_faults(none);
     endfunction
 
     // Data that reads CORRECTED (bit clear) or CLEAN (bit set) under the stuck-at-1 cell
@@ -759,31 +773,50 @@ package l3d_tb_tests_pkg;
       send_read(40);
       check_counters();
 
-      // Other cells: an edge bit stuck at 0, and the top bit of a check-bit macro
+      // The results stay while demand reads pass through every bank. Each register is read just
+      // behind a burst of reads of its bank, while the bank's address lines still carry those sets.
+      for (int macro = 0; macro < 72; macro++) begin
+        for (int step = 0; step < 6; step++) send_read(line_in(macro / 9, 1 + $urandom_range(254)));
+        check_cfg(REG_MBIST_MACRO + macro, (with_fault && macro == 9 * FAULT_BANK + FAULT_MACRO) ? 64'h100 : 64'h0);
+      end
+      check_cfg(REG_MBIST_CTRL, with_fault ? 64'h6 : 64'h2);
+      check_cfg(REG_MBIST_FAIL_LO, with_fault ? (64'h1 << (9 * FAULT_BANK + FAULT_MACRO)) : 64'h0);
+      check_cfg(REG_MBIST_FAIL_HI, 64'h0);
+
+      // Other cells: the top bit of a check-bit macro, four macros at once, and an edge bit stuck at 0.
+      // The cell in macro 6 is an even column stuck at 1, which the last read element of the column
+      // stripe fails up to address 255, so only a kept first address reads 0.
       if (with_fault) begin
-        mbist_stuck_cell(7, 8, 63, 1'b1, 9 * FAULT_BANK + FAULT_MACRO);
-        mbist_stuck_cell(6, 6, 0, 1'b0, 71);
+        mbist_stuck_cells('{'{7, 8, 63, 1'b1}}, '{9 * FAULT_BANK + FAULT_MACRO});
+        mbist_stuck_cells('{'{0, 0, 30, 1'b1}, '{1, 4, 45, 1'b0}, '{2, 7, 17, 1'b1}, '{5, 6, 2, 1'b1}}, '{71});
+        mbist_stuck_cells('{'{6, 6, 0, 1'b0}}, '{0, 13, 25, 51});
       end
     endtask
 
-    // MBIST with one stuck cell fails that macro alone, first at address 0
-    task mbist_stuck_cell(int bank, int macro, int bit_index, bit value, int failed_before);
+    // MBIST with stuck cells fails those macros alone, each first at address 0
+    task mbist_stuck_cells(stuck_cell_t cells [$], int failed_before [$]);
       int unsigned serial;
       bit [63:0] value_read;
       bit [2:0] status;
-      int failing;
-      // The last cell's repairs and disable requests settle before it moves.
+      bit [71:0] failing;
+      // The last cells' repairs and disable requests settle before they move.
       idle(200);
-      plant_fault(bank, macro, bit_index, value);
-      failing = 9 * bank + macro;
+      plant_faults(cells);
+      failing = '0;
+      foreach (cells[index]) failing[9 * cells[index].bank + cells[index].macro] = 1'b1;
       send_cfg_write(REG_MBIST_CTRL, 64'h1);
 
       // The start clears the last test's results for the very next request
-      if (failed_before < 64) check_cfg(REG_MBIST_FAIL_LO, 64'h0);
-      else check_cfg(REG_MBIST_FAIL_HI, 64'h0);
-      check_cfg(REG_MBIST_MACRO + failed_before, 64'h0);
+      if (failed_before[0] < 64) begin
+        check_cfg(REG_MBIST_FAIL_LO, 64'h0);
+        check_cfg(REG_MBIST_FAIL_HI, 64'h0);
+      end else begin
+        check_cfg(REG_MBIST_FAIL_HI, 64'h0);
+        check_cfg(REG_MBIST_FAIL_LO, 64'h0);
+      end
+      foreach (failed_before[index]) check_cfg(REG_MBIST_MACRO + failed_before[index], 64'h0);
       check_cfg(REG_MBIST_CTRL, 64'h1);
-      idle(MBIST_MIN_CYCLES - 3);
+      idle(MBIST_MIN_CYCLES - 3 - failed_before.size());
       value_read = '0;
       for (int poll = 0; poll < 200 && !value_read[1]; poll++) begin
         capture_cfg(REG_MBIST_CTRL, serial);
@@ -793,17 +826,19 @@ package l3d_tb_tests_pkg;
       mbist_active = 1'b0;
       board.mbist_finished();
       if (!value_read[1]) begin
-        board.fail(cycle, $sformatf("MBIST with a stuck cell in macro %0d did not finish", failing));
+        board.fail(cycle, $sformatf("MBIST with stuck cells in macros %0h did not finish", failing));
         return;
       end
       check_cfg(REG_MBIST_CTRL, 64'h6);
       check_cfg(REG_STATUS, 64'h60);
-      check_cfg(REG_MBIST_FAIL_LO, (failing < 64) ? (64'h1 << failing) : 64'h0);
-      check_cfg(REG_MBIST_FAIL_HI, (failing >= 64) ? (64'h1 << (failing - 64)) : 64'h0);
+      check_cfg(REG_MBIST_FAIL_LO, failing[63:0]);
+      check_cfg(REG_MBIST_FAIL_HI, {56'd0, failing[71:64]});
       for (int index = 0; index < 72; index++) begin
-        check_cfg(REG_MBIST_MACRO + index, (index == failing) ? 64'h100 : 64'h0);
+        check_cfg(REG_MBIST_MACRO + index, failing[index] ? 64'h100 : 64'h0);
       end
-      for (int set = 0; set < 4; set++) send_read(line_in(bank, set));
+      foreach (cells[index]) begin
+        for (int set = 0; set < 4; set++) send_read(line_in(cells[index].bank, set));
+      end
       check_counters();
     endtask
 
@@ -906,9 +941,42 @@ package l3d_tb_tests_pkg;
           send_read(line_in(bank, position / 2 % 256));
         end
       end
+
+      // Three errors in one word whose syndrome is that word's poison pattern: a stuck cell on
+      // data bit 0 and two flips. The line reads POISONED although no other word is poisoned.
+      idle(150);
+      for (int word = 0; word < 8; word++) begin
+        int first;
+        int second;
+        first = -1;
+        second = -1;
+        for (int candidate = 1; candidate < 72 && first < 0; candidate++) begin
+          for (int other = candidate + 1; other < 72 && first < 0; other++) begin
+            if ((codeword_column(0) ^ codeword_column(candidate) ^ codeword_column(other)) == POISON[word]) begin
+              first = candidate;
+              second = other;
+            end
+          end
+        end
+        if (first < 0) board.fail(cycle, $sformatf("bench: no two columns complete the poison pattern of word %0d", word));
+        plant_fault(word, 0, word, 1'b1);
+        data = random_line();
+        data[64 * word] = 1'b0;
+        inject(8 * first + word, 8 * second + word);
+        send_fill(line_in(word, 3), data);
+        send_read(line_in(word, 3));
+        // The board judges a return with the cells planted when it arrives.
+        wait_quiet();
+      end
+      remove_faults();
       check_counters();
       check_first_uncorrectable();
     endtask
+
+    // Column of codeword bit index in the check matrix
+    function bit [7:0] codeword_column(int index);
+      return (index < 64) ? line_code::columns[index] : 8'(1 << (index - 64));
+    endfunction
 
     // Properties of the code itself, on the bench's functions
     function void check_code_properties();
@@ -1309,6 +1377,25 @@ package l3d_tb_tests_pkg;
         send_read_repaired(target);
       end
 
+      // Demand reads hold a repair back while the scrubber reaches an uncorrectable line of the same
+      // bank and waits. When the repair ends, the waiting line is the one that is scrubbed.
+      for (int target = 0; target < 8; target++) begin
+        quick_reset();
+        position = $urandom_range(567);
+        inject(position, position + 8);
+        send_fill(target, random_line());
+        inject($urandom_range(575));
+        send_fill(line_in(target, 120), random_line());
+        send_read(line_in(target, 120));
+        send_cfg_write(REG_CTRL, 64'h201);
+        for (int step = 0; step < 40; step++) send_read(line_in(target, 121 + step % 8));
+        idle(60);
+        send_cfg_write(REG_CTRL, 64'h200);
+        idle(20);
+        send_read_repaired(target);
+        send_read_repaired(line_in(target, 120));
+      end
+
       // A listing in any cycle around a scrub READ of a corrected line leaves no history entry. The
       // lines of set 1 are used, so that the line differs from the one each bank read last.
       fill_range(0, 8);
@@ -1340,6 +1427,7 @@ package l3d_tb_tests_pkg;
         for (int bank = 0; bank < 8; bank++) check_history(line_in(bank, 250 + round), 1, 1, 0, 0);
         for (int bank = 0; bank < 8; bank++) send_fill(line_in(bank, 250 + round), random_line());
       end
+      check_cfg(REG_CNT_SCRUB, 64'h0);
 
       // A listing by configuration frees the entry of its line
       for (int bank = 0; bank < 8; bank++) begin
