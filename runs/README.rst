@@ -151,7 +151,17 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - about 100 at the tenth iteration
      - 35 router violations, 2 LVS shorts
      - 15,513
+   * - slice-route-3
+     - l3d_slice
+     - GDS
+     - -235.8 (flow, final)
+     - -12.7 (flow, final)
+     - within 1.8 ps of the 20 ps margin after the tree (2,327 buffers), 280 endpoints failing in the final report
+     - 43 after 20 iterations
+     - 94 router violations after four passes
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
-slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst.
+slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
+slice-route-3.rst (with the bank rebuilt, bank-signoff-3, the top's sign-off run and flat-timing-3).

@@ -1,5 +1,7 @@
 include = "signoff/l3d_slice.limits.toml"
 design = "designs/l3d_slice.json"
+# The top holds eight banks of about 17,000 cells and 72 SRAMs, so every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/l3d_slice/results/asap7/l3d_slice/base/1_2_yosys.v"

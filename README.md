@@ -19,16 +19,23 @@ and the SRAM nets coming down on M5 over the macros and in the channels. The ban
 cells are in runs/l3d_bank_placed.png, and runs/l3d_slice_placed.png is the placed top of slice-route-2, with its
 logic gathered in the middle of the 85.32 um spine and the ring stages at its two ends.
 
+![The routed top](runs/l3d_slice_routed.png)
+
+The routed top (run slice-route-3, drawn from its GDS with the routed bank merged): the two rows of four banks, the
+spine between them, and the top's M6 and M7 wiring over the banks, densest over the two middle banks of the north
+row, where the north pins come down to the spine.
+
 ## Status
 
-The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze). The bank partition
-is routed to GDS (run bank-route-2, which fixed the first row's floating VSS rail and the drop of bank-route-1). Its
-full `signoff run` (bank-signoff-2) ends OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48%
-on VDD) among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their
-figures in signoff/pending. The top (slice-route-2) is placed, has its tree balanced to the routed bank's views and
-is globally routed with 38 overflow; its detailed route was stopped after the first of ten passes with 27,843
-violations, so the top has no routed database, GDS or `signoff run` yet. The scan shift through all 36 chains passes
-and flat timing ran on the top at global route, with estimated parasitics (runs/flat-timing-2.rst).
+The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze). Both levels are
+routed to GDS. The bank partition (bank-route-2, built again from a clean checkout with the same result) has its full
+`signoff run` (bank-signoff-3) OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48% on VDD)
+among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their figures in
+signoff/pending. The top (slice-route-3) is routed with 94 router violations left in the spine after four passes
+and merged with the routed bank to GDS. Its full `signoff run` passes grid, gatesim, equivalence, the bench,
+coverage and power, has slack open, and fails on electrical (826 slew misses at SS), LVS (13 shorts in the spine) and IR drop (3.88% against 1.5%), which are now listed in signoff/pending with their figures. Flat
+timing ran on both routed levels with extracted parasitics (flat-timing-3, in runs/slice-route-3.rst): setup
+-379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists.
 
 signoff/pending lists each known miss with its figure. The figures below come from the runs named, which
 runs/README.rst lists; figures that rest on the typical-only SRAM timing view or the abstract SRAM model are
@@ -40,22 +47,23 @@ estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL) |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 | bench mbist (RTL) |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | signoff mutants on the frozen RTL |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20 (28 of 30 by the slice bench alone, which binds at a release); slice 30 of 30 and 19 of 20 | bank-signoff-3; signoff mutants on the slice before slice-route-3 |
 | Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
-| Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2 |
-| Bank hold slack at FF | not negative | -36.5 ps at SRAM write pins, 80 endpoints | bank-signoff-2 |
-| Top setup slack at SS | not negative | -252.1 ps after the tree (bank scan inputs, since held in the at-speed modes), -268.7 ps at global route (a ring input) | slice-route-2 |
-| SRAM-pin setup slack in func at SS | at least 25 ps | +77.3 ps in the routed bank (estimate, typical-only SRAM view) | `scripts/sram_pin_slack.tcl` on bank-route-2 |
+| Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2, bank-signoff-3 |
+| Bank hold slack at FF | not negative | -36.5 ps at SRAM write pins, 80 endpoints | bank-signoff-2, bank-signoff-3 |
+| Top setup slack at SS | not negative | -242.8 ps (ring inputs), 244 endpoints; output setup -90.5 ps; flat -379.8 ps (the broadcast into u_bank4) | slice-route-3 sign-off, flat-timing-3 |
+| Top hold slack at FF | not negative | -48.9 ps (request inputs), 250 endpoints; flat -111.6 ps | slice-route-3 sign-off, flat-timing-3 |
+| SRAM-pin setup slack in func at SS | at least 25 ps | +77.3 ps in the routed bank, +86.4 ps flat on all 72 macros (estimates, typical-only SRAM view) | `scripts/sram_pin_slack.tcl` on bank-route-2, flat-timing-3 |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, shift simulation passes on the routed netlist | `make scan-bank` on bank-route-1 |
-| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains (banks of bank-route-1) | `scripts/scan_shift.py` on slice-route-2 at global route |
-| SLVT share | at most 25% of cells | bank 12.8% routed (bank-route-2); top 20.4% at global route (slice-route-2) | `scripts/slvt_share.py` |
+| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the routed netlists | `scripts/scan_shift.py` on slice-route-3 and bank-route-2 |
+| SLVT share | at most 25% of cells | bank 12.8% routed (bank-route-2); top 20.6% routed (slice-route-3) | `scripts/slvt_share.py` |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | about 100 overflow; 35 router violations, two LVS shorts | bank-route-2, bank-signoff-2 |
-| Top routing | no overflow | 38 overflow after 20 iterations; 27,843 violations after the router's first pass, stopped | slice-route-2 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.48% VDD, 0.31% VSS; top not run | bank-signoff-2 |
+| Bank routing | no overflow, no violations | 320 overflow in the final congestion report; 35 router violations, two LVS shorts | bank-route-2, bank-signoff-3 |
+| Top routing | no overflow | 43 overflow after 20 iterations; 94 router violations after four passes, 13 LVS shorts | slice-route-3 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.48% VDD, 0.31% VSS; top 3.46% VDD, 3.88% VSS | bank-signoff-3, slice-route-3 sign-off |
 | Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
-| Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 40,874 after the tree and hold repair, besides 3,406 taps | slice-route-2 |
-| Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-2 |
+| Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 39,798 after the tree and hold repair, besides 2,790 taps | slice-route-3 |
+| Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-3 |
 
 `DECODE_LANES` is 8, the largest setting, which comes nearest the estimate of 22,000 cells a bank. At 4 lanes all
 seven runs of `make lanes4` pass.
