@@ -4,7 +4,7 @@ Top routed to GDS
 slice-route-3 takes the top through detailed route and GDS for the first time. The RTL, die, spine and flow
 settings are those of slice-route-2, with two changes: the bank views come from the bank with its tree, before it
 is routed, and the detailed router stops after four passes. The bank is bank-route-2, built again
-from a clean checkout on a new machine with eight threads. Its router left the same 9,092 violations after its
+from its committed flow on a new machine with eight threads. Its router left the same 9,092 violations after its
 first pass and the same 35 after its tenth, and its full ``signoff run`` gives the same verdict and figures
 (bank-signoff-3, below).
 
@@ -13,7 +13,7 @@ Bank views before routing
 
 The top's tree brings each bank clock pin in by the bank's insertion delay, which it reads from the bank's slow
 view. Before the bank is routed that view is written from the database with its tree and estimated parasitics.
-It gave 180 ps, against 281 ps from the routed bank, because the estimate was made with ideal clocks and the
+It gave 180 ps, against 281 ps from the routed bank, with the estimate made under ideal clocks and with the
 platform's clock wire. The view script now propagates the clocks first and estimates the tree on M5, as the bank's
 own tree stage does:
 
@@ -54,8 +54,9 @@ Detailed route
 
 The router's first pass on twelve threads took 35 min 53 s (20.3 GB peak) and left 17,953 violations, against
 27,843 in slice-route-2. M6 and V6, which held 9,296 of the violations there, now hold 239. The grid's stacked vias
-are unchanged (their thinning, tried by hand in slice-route-2, did not change the first pass's count), so the
-cause of the M6 violations there is not known. The M2 violations, from pin access in the spine, are as before.
+are unchanged (their thinning, tried by hand in slice-route-2, did not change the first pass's count through 90% of
+the pass), so the
+cause of the M6 violations there is not known. M2 holds about as many as before (10,788 against 11,072), all in the spine.
 
 .. code-block:: text
 
@@ -69,7 +70,7 @@ cause of the M6 violations there is not known. The M2 violations, from pin acces
 
 The next three passes brought the count to 4,092 (43 min 38 s), 2,968 (14 min 51 s) and 94 (7 min 58 s). After
 the second pass every marker lay in the spine and none over the banks, most of them in the middle of the spine
-between x = 120 and 320 um and near its north edge (y = 210 to 230 um), where the logic is densest. The router then
+between x = 120 and 320 um and near its north edge (y = 210 to 230 um). The router then
 stopped, as set, after 1 h 42 min in all (22.0 GB peak). The later passes are short, so the next run lets the
 router go on to ten.
 
@@ -88,8 +89,9 @@ router go on to ten.
    eolKeepOut       30      0      9      0      0
 
 Fill, the GDS merge with the routed bank and the final report followed, so the top has a routed database and GDS
-(runs/l3d_slice_routed.png). The flow's final report reads WNS -235.8 ps and TNS -12.7 ns at SS with 236 setup
-and 280 hold endpoints failing, 827 slew and 27 capacitance misses. The stage logs add up to 3 h 25 min from synthesis to GDS.
+(runs/l3d_slice_routed.png). The flow's final report reads WNS -235.8 ps and TNS -12.7 ns with 236 setup and 280
+hold endpoints failing, 827 slew and 27 capacitance misses. The stage logs add up to 3 h 25 min from synthesis
+to GDS.
 
 Sign-off run
 ------------
@@ -120,8 +122,25 @@ configuration now sets ``patience = 4`` for the size of the top. The excerpts be
    FAIL  lvs          6 of 7 items passed     13 shorts: VSS to net19599, VDD to net25470 to u_config/net21675 ...
    FAIL  ir           0 of 2 items passed     drop/VSS: 3.8825 % (at most 1.5), 24.5 mV at u_bank3 (411.086, 262.099)
 
-The checks drc, routing, mutants, rtl, clocks, sdc, constrained, exceptions and levels had not reported when this
-record was written, so the run has no verdict here yet.
+The full run's own DRC check was slow on the top: its deck runs window by window, and it had finished 211 of 358
+windows, on eight cores, when this record was written, about an hour after it began. The checks queued behind it
+were run alongside as ``signoff run ... --only mutants,rtl,routing,clocks,sdc,constrained,exceptions,levels`` (six
+cores, 44 minutes), which ends PARTIAL:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 17 items passed    the 94 router markers, by rule (30 EolKeepOut on M2, 18 spacing on M3, ...)
+   PASS  mutants      2 of 2 items passed     survivor 99 (control): the reset of u_steer.read_q
+   PASS  rtl          6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       20 of 20 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  sdc          42 of 42 items passed
+   OPEN  levels       0 of 1 items passed     the bank's run is OPEN
+
+So the top has a sign-off report in every mode for every check but drc, whose result is not known. The full run
+was started with ``--record``, but runs/signoff.csv takes its figures only when a run ends, so it holds none of
+this run's.
 
 - The grid check passes at the top for the first time, and so do gatesim on both netlists, equivalence, the
   bench, coverage, crossings and power.
@@ -166,8 +185,12 @@ Flat timing and the project's checks
 The worst setup path is the broadcast from ``u_steer/bank_cmd_data`` into ``u_bank4``. The launching flop is
 clocked at 878 ps and the bank's register at 579 ps, so the bank registers run about 300 ps ahead of the top's
 there, where the tree stage estimated them level at 715 ps. The broadcast buffer also drives 97.5 fF of wire into
-the bank's pin (326 ps, 980 ps of slew), and the bank's own hold cell at that pin adds 405 ps. The extracted tree
-was not compared with the stage's estimate bank by bank in this run. The worst hold paths are the request inputs
+the bank's pin (326 ps, 980 ps of slew), and the bank's own hold cell at that pin adds 405 ps. In the sign-off run's own
+path to ``u_bank4/cmd_data[392]`` (-207.3 ps there), the launching flop is clocked at 853 ps and the bank's clock
+pin at 367 ps, against the tree stage's estimates of 715 ps (mean register arrival) and 431 ps. So on extracted
+wires this flop is clocked 138 ps after the estimated mean, while the bank pin, driven by its own buffer, comes
+out 64 ps ahead of its estimate. Only this path was compared with the estimate, and the mean register arrival on
+extracted wires was not measured. The worst hold paths are the request inputs
 into ``u_steer``, as in flat-timing-2. 976 drivers have no parasitics, all of them the tree's dummy loads, which
 drive nothing.
 
@@ -186,7 +209,8 @@ Next
 
 - Let the router run to ten passes; its fourth pass took the count from 2,968 to 94 in 8 minutes.
 - The bank clock pins against the top's registers on extracted parasitics, before any other timing work, since
-  300 ps of skew at ``u_bank4`` outweighs the rest.
+  300 ps of skew at ``u_bank4`` outweighs the rest: the tree stage's wire estimate for the register tree, and a
+  second balancing of the bank pins on the routed database.
 - The broadcast into the banks needs buffers placed near each bank rather than one buffer driving the wire.
 - The ring and request inputs, where hold repair adds delay cells that setup cannot afford.
 - The top's IR drop, from the M9 feed to the bank straps.

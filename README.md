@@ -28,12 +28,12 @@ row, where the north pins come down to the spine.
 ## Status
 
 The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze). Both levels are
-routed to GDS. The bank partition (bank-route-2, built again from a clean checkout with the same result) has its full
+routed to GDS. The bank partition (bank-route-2, built again from its committed flow on a new machine with the same result) has its full
 `signoff run` (bank-signoff-3) OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48% on VDD)
 among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their figures in
 signoff/pending. The top (slice-route-3) is routed with 94 router violations left in the spine after four passes
-and merged with the routed bank to GDS. Its full `signoff run` passes grid, gatesim, equivalence, the bench,
-coverage and power, has slack open, and fails on electrical (826 slew misses at SS), LVS (13 shorts in the spine) and IR drop (3.88% against 1.5%), which are now listed in signoff/pending with their figures. Flat
+and merged with the routed bank to GDS. Its full `signoff run` (whose drc check had covered 211 of 358 windows when this was written, so drc has no result) passes grid, gatesim, equivalence, the bench, mutants, sdc, clocks, exceptions,
+coverage and power (the last checks in a run of their own alongside), has slack, routing and levels open, and fails on electrical (826 slew misses at SS), LVS (13 shorts in the spine) and IR drop (3.88% against 1.5%), which are now listed in signoff/pending with their figures. Flat
 timing ran on both routed levels with extracted parasitics (flat-timing-3, in runs/slice-route-3.rst): setup
 -379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists.
 
@@ -47,7 +47,7 @@ estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL) |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 | bench mbist (RTL) |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20 (28 of 30 by the slice bench alone, which binds at a release); slice 30 of 30 and 19 of 20 | bank-signoff-3; signoff mutants on the slice before slice-route-3 |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20 (28 of 30 by the slice bench alone, which binds at a release); slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-3; slice-route-3 sign-off |
 | Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
 | Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2, bank-signoff-3 |
 | Bank hold slack at FF | not negative | -36.5 ps at SRAM write pins, 80 endpoints | bank-signoff-2, bank-signoff-3 |
