@@ -9,9 +9,14 @@ BANK_WORK := $(BUILD)/l3d_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/l3d_bank/base
 SLICE_WORK := $(BUILD)/l3d_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
+# The ECO stage on the routed top (flow/slice/eco.tcl) writes a flow variant of its own. It is not the
+# top's product: its first run ended worse than the routed top at global route (runs/slice-eco-1.rst).
+SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
 
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
+SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco \
+                 DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
 
 # The top is placed against views of the placed bank until the bank is routed. Sign-off builds
 # them from the routed bank and its extracted parasitics.
@@ -22,7 +27,7 @@ BANK_VIEWS = $(BANK_RESULTS)/l3d_bank.lef $(BANK_RESULTS)/l3d_bank_slow.lib $(BA
 
 
 .PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views \
-        slice-synth slice-place slice pictures clean FORCE signoff signoff-bank signoff-slice checks \
+        slice-synth slice-place slice slice-eco pictures clean FORCE signoff signoff-bank signoff-slice checks \
         reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins slvt-share
 
 # CONTENT STAMPS
@@ -35,7 +40,8 @@ $(BUILD)/stamps/%.sha: FORCE
 STAMP_rtl = $(sort $(wildcard rtl/*.sv))
 STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(sort $(wildcard rtl/l3d_ecc_*.sv rtl/l3d_bank*.sv))
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
-STAMP_slice_flow = $(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*))
+STAMP_slice_flow = $(filter-out flow/slice/eco.tcl,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
+STAMP_slice_eco = flow/slice/eco.tcl
 
 # CI
 ci:
@@ -103,6 +109,21 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_ORFS) finish
 
 slice: $(SLICE_RESULTS)/6_final.odb
+
+# ECO on the routed top. The flow's run target pipes the tool through tee, so the result's presence is
+# what tells that the script finished.
+$(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BUILD)/stamps/slice_eco.sha
+	mkdir -p $(SLICE_ECO)
+	rm -f $(SLICE_ECO)/6_1_fill.odb $(SLICE_ECO)/6_final.odb
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO)/6_0_eco_in.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_0_eco_in.sdc
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO)/6_0_eco_in.spef
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(SLICE_ECO)/6_1_fill.odb
+	$(SLICE_ECO_ORFS) do-6_report do-gds
+	test -f $(SLICE_ECO)/6_final.gds
+
+slice-eco: $(SLICE_ECO)/6_final.odb
 
 # EARLY SIGN-OFF
 early: $(BANK_RESULTS)/3_place.odb $(SLICE_RESULTS)/1_2_yosys.v

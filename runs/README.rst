@@ -169,9 +169,19 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 43 (slice-route-3)
      - 1,522 markers in four rules beyond a stock block's (358 of 1,786 windows); 88 router markers
      - 176,181
+   * - slice-eco-1
+     - l3d_slice
+     - ECO on slice-route-3, stopped at global route
+     - -319.2 (global route, after the repairs)
+     - -30.0 (global route)
+     - -51.1 (global route estimate, both corners)
+     - 43 after 20 iterations
+     - not routed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
 slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
 slice-route-3.rst (with the bank rebuilt, bank-signoff-3, the top's sign-off run and flat-timing-3),
-slice-signoff-1.rst (the top's full sign-off in one run, with its DRC).
+slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-eco-1.rst (the ECO stage on the routed
+top, not adopted).

@@ -32,7 +32,7 @@ routed to GDS. The bank partition (bank-route-2, built again from its committed 
 `signoff run` (bank-signoff-3) OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48% on VDD)
 among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their figures in
 signoff/pending. The top (slice-route-3) is routed with 94 router violations left in the spine after four passes
-and merged with the routed bank to GDS. Its full `signoff run` in one run (slice-signoff-1) passes 22 checks, grid, gatesim, equivalence, the bench, mutants, coverage, power, sdc, clocks and exceptions among them; it has slack, routing and levels open, electrical (826 slew misses at SS), LVS (13 shorts in the spine), IR drop (3.88% against 1.5%) and drc open (the grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1, and the router's shorts two M4 rules), and its record check fails for want of a recorded run; all are listed in signoff/pending with their figures. Flat
+and merged with the routed bank to GDS. Its full `signoff run` in one run (slice-signoff-1) passes 22 checks, grid, gatesim, equivalence, the bench, mutants, coverage, power, sdc, clocks and exceptions among them; it has slack, routing and levels open, electrical (826 slew misses at SS), LVS (13 shorts in the spine), IR drop (3.88% against 1.5%) and drc open (the grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1, and the router's shorts two M4 rules), and its record check fails for want of a recorded run; all are listed in signoff/pending with their figures. An ECO stage on the routed top (slice-eco-1) repaired it on its extraction and routed it again, but read setup -319.2 ps at global route against -228.7 ps before, so it stops there and the routed top of slice-route-3 stays the product. Flat
 timing ran on both routed levels with extracted parasitics (flat-timing-3, in runs/slice-route-3.rst): setup
 -379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists.
 
@@ -87,6 +87,7 @@ a long run.
 | `make model` | The code proofs and the two Murphi models (outside CI, about 2 minutes) |
 | `make bank-place`, `make bank` | The bank partition through placement, or to GDS |
 | `make slice-place`, `make slice` | The top through placement, or to GDS, from the bank's views |
+| `make slice-eco` | The ECO stage on the routed top (flow/slice/eco.tcl) into the flow variant `eco`; not the top's product, since its first run ended worse than the routed top at global route (runs/slice-eco-1.rst) |
 | `make flat-timing`, `make sram-pins`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
 | `make pictures` | The layout pictures in runs/ |
