@@ -169,6 +169,15 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 43 (slice-route-3)
      - 1,522 markers in four rules beyond a stock block's (358 of 1,786 windows); 88 router markers
      - 176,181
+   * - slice-signoff-2
+     - l3d_slice
+     - full sign-off run on slice-route-3, recorded; IR drop again at the bump points (slice-ir-1)
+     - -242.8 (sign-off, func, SS)
+     - -13.07 (sign-off, func, SS)
+     - -48.9 (sign-off, FF)
+     - 43 (slice-route-3)
+     - as slice-signoff-1
+     - 176,181
    * - slice-eco-1
      - l3d_slice
      - ECO on slice-route-3, stopped at global route
@@ -184,4 +193,4 @@ slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-
 slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
 slice-route-3.rst (with the bank rebuilt, bank-signoff-3, the top's sign-off run and flat-timing-3),
 slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-eco-1.rst (the ECO stage on the routed
-top, not adopted).
+top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points).

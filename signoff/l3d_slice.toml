@@ -62,3 +62,25 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 module = "l3d_config"
 text = ["end else if (counter_q[i] != '1) begin"]
 reason = "the hold arm of the 32-bit saturating statistics counters needs 2^32 - 1 counted events first, over four seconds of traffic at 1 GHz, and the counters cannot be preset"
+
+# POWER
+# Each rail is fed at points on M9 under the chip's bumps (nukupuu-l3d specification, Power grid and IR
+# drop). The points below are generated: written by scripts/feed_points.py, which says how they are
+# placed.
+[power]
+sources.VDD = [
+  ["M9", 28.86, 63.46], ["M9", 82.86, 63.46], ["M9", 136.86, 63.46], ["M9", 180.06, 63.46], ["M9", 234.06, 63.46], ["M9", 288.06, 63.46], ["M9", 331.26, 63.46], ["M9", 385.26, 63.46], ["M9", 428.46, 63.46],
+  ["M9", 28.86, 113.46], ["M9", 82.86, 113.46], ["M9", 136.86, 113.46], ["M9", 180.06, 113.46], ["M9", 234.06, 113.46], ["M9", 288.06, 113.46], ["M9", 331.26, 113.46], ["M9", 385.26, 113.46], ["M9", 428.46, 113.46],
+  ["M9", 28.86, 163.46], ["M9", 82.86, 163.46], ["M9", 136.86, 163.46], ["M9", 180.06, 163.46], ["M9", 234.06, 163.46], ["M9", 288.06, 163.46], ["M9", 331.26, 163.46], ["M9", 385.26, 163.46], ["M9", 428.46, 163.46],
+  ["M9", 28.86, 213.46], ["M9", 82.86, 213.46], ["M9", 136.86, 213.46], ["M9", 180.06, 213.46], ["M9", 234.06, 213.46], ["M9", 288.06, 213.46], ["M9", 331.26, 213.46], ["M9", 385.26, 213.46], ["M9", 428.46, 213.46],
+  ["M9", 28.86, 263.46], ["M9", 82.86, 263.46], ["M9", 136.86, 263.46], ["M9", 180.06, 263.46], ["M9", 234.06, 263.46], ["M9", 288.06, 263.46], ["M9", 331.26, 263.46], ["M9", 385.26, 263.46], ["M9", 428.46, 263.46],
+  ["M9", 28.86, 313.46], ["M9", 82.86, 313.46], ["M9", 136.86, 313.46], ["M9", 180.06, 313.46], ["M9", 234.06, 313.46], ["M9", 288.06, 313.46], ["M9", 331.26, 313.46], ["M9", 385.26, 313.46], ["M9", 428.46, 313.46],
+]
+sources.VSS = [
+  ["M9", 57.66, 88.46], ["M9", 111.66, 88.46], ["M9", 154.86, 88.46], ["M9", 208.86, 88.46], ["M9", 262.86, 88.46], ["M9", 306.06, 88.46], ["M9", 360.06, 88.46], ["M9", 414.06, 88.46], ["M9", 457.26, 88.46],
+  ["M9", 57.66, 138.46], ["M9", 111.66, 138.46], ["M9", 154.86, 138.46], ["M9", 208.86, 138.46], ["M9", 262.86, 138.46], ["M9", 306.06, 138.46], ["M9", 360.06, 138.46], ["M9", 414.06, 138.46], ["M9", 457.26, 138.46],
+  ["M9", 57.66, 188.46], ["M9", 111.66, 188.46], ["M9", 154.86, 188.46], ["M9", 208.86, 188.46], ["M9", 262.86, 188.46], ["M9", 306.06, 188.46], ["M9", 360.06, 188.46], ["M9", 414.06, 188.46], ["M9", 457.26, 188.46],
+  ["M9", 57.66, 238.46], ["M9", 111.66, 238.46], ["M9", 154.86, 238.46], ["M9", 208.86, 238.46], ["M9", 262.86, 238.46], ["M9", 306.06, 238.46], ["M9", 360.06, 238.46], ["M9", 414.06, 238.46], ["M9", 457.26, 238.46],
+  ["M9", 57.66, 288.46], ["M9", 111.66, 288.46], ["M9", 154.86, 288.46], ["M9", 208.86, 288.46], ["M9", 262.86, 288.46], ["M9", 306.06, 288.46], ["M9", 360.06, 288.46], ["M9", 414.06, 288.46], ["M9", 457.26, 288.46],
+  ["M9", 57.66, 338.46], ["M9", 111.66, 338.46], ["M9", 154.86, 338.46], ["M9", 208.86, 338.46], ["M9", 262.86, 338.46], ["M9", 306.06, 338.46], ["M9", 360.06, 338.46], ["M9", 414.06, 338.46], ["M9", 457.26, 338.46],
+]

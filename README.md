@@ -32,7 +32,7 @@ routed to GDS. The bank partition (bank-route-2, built again from its committed 
 `signoff run` (bank-signoff-3) OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48% on VDD)
 among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their figures in
 signoff/pending. The top (slice-route-3) is routed with 94 router violations left in the spine after four passes
-and merged with the routed bank to GDS. Its full `signoff run` in one run (slice-signoff-1) passes 22 checks, grid, gatesim, equivalence, the bench, mutants, coverage, power, sdc, clocks and exceptions among them; it has slack, routing and levels open, electrical (826 slew misses at SS), LVS (13 shorts in the spine), IR drop (3.88% against 1.5%) and drc open (the grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1, and the router's shorts two M4 rules), and its record check fails for want of a recorded run; all are listed in signoff/pending with their figures. An ECO stage on the routed top (slice-eco-1) repaired it on its extraction and routed it again, but read setup -319.2 ps at global route against -228.7 ps before, so it stops there and the routed top of slice-route-3 stays the product. Flat
+and merged with the routed bank to GDS. Its full `signoff run` in one run (slice-signoff-1) passes 22 checks, grid, gatesim, equivalence, the bench, mutants, coverage, power, sdc, clocks and exceptions among them; it has slack, routing and levels open, electrical (826 slew misses at SS), LVS (13 shorts in the spine), IR drop (12.92% against 1.5% since the rails are fed at the specification's bump points, slice-ir-1) and drc open (the grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1, and the router's shorts two M4 rules), and its figures are recorded in runs/signoff.csv (slice-signoff-2); all misses are listed in signoff/pending with their figures. An ECO stage on the routed top (slice-eco-1) repaired it on its extraction and routed it again, but read setup -319.2 ps at global route against -228.7 ps before, so it stops there and the routed top of slice-route-3 stays the product. Flat
 timing ran on both routed levels with extracted parasitics (flat-timing-3, in runs/slice-route-3.rst): setup
 -379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists.
 
@@ -60,7 +60,7 @@ estimates.
 | Bank routing | no overflow, no violations | 320 overflow in the final congestion report; 35 router violations, two LVS shorts | bank-route-2, bank-signoff-3 |
 | Top routing | no overflow | 43 overflow after 20 iterations; 94 router violations after four passes, 13 LVS shorts | slice-route-3 |
 | Top DRC | no rule beyond a stock block's | four: M6.W.2 (1,265) and V7.M7.EN.1 (245) at the grid's via stacks, M4.AUX.3 (10) and M4.S.1 (2) at router shorts, in 358 of 1,786 windows | slice-signoff-1 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.48% VDD, 0.31% VSS; top 3.46% VDD, 3.88% VSS | bank-signoff-3, slice-route-3 sign-off |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.48% VDD, 0.31% VSS; top 11.78% VDD, 12.92% VSS fed at the specification's 54 bump points a rail (3.46% and 3.88% fed over the whole M9 straps) | bank-signoff-3, slice-ir-1 |
 | Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
 | Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 39,798 after the tree and hold repair, besides 2,790 taps | slice-route-3 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-3 |
