@@ -225,3 +225,6 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# OWN CHECKS IN FILES OF THEIR OWN
+include flow/clock_arrivals.mk

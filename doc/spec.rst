@@ -765,16 +765,82 @@ Every mode has 30 ps setup and 8 ps hold uncertainty and 5% OCV, early and
 late, on cells and nets. The SRAM has only a typical view, so its instances
 carry 10% instead, and its 218 ps clock to output is timed as 240 ps.
 
-``clk`` enters at the middle of the north edge and is driven to the centre of
-the spine, then to the eight bank clock pins and the spine registers. The top
-tree is balanced to the insertion delay that the bank views give. Each bank
-clock pin has a buffer of its own in the spine row beside it, on the tap of the
-register tree that brings it in that delay ahead of the top's registers. The
-routed bank's insertion (350 ps at SS) is more than the register tree alone
-leaves room for, so the register tree starts behind a chain of buffers that
-puts its mean arrival at the latest bank pin's earliest arrival plus that
-insertion (779 ps at SS in slice-route-2). The SRAM clock pins hang on the
-bank's register tree.
+Clock distribution
+------------------
+
+We start from the data that crosses between register groups. The north port
+registers feed ``u_steer``, which broadcasts into the eight banks, whose
+outputs the return columns in ``u_return`` merge into ``ret_q``; the ring
+stages exchange data only with each other and the ports, and the maintenance
+unit talks to ``u_steer`` and ``u_return``. Every crossing between the top and
+a bank therefore has one end at a bank register and one at a spine register,
+so the banks' registers must be clocked with the spine's registers, and each
+bank's clock pin must lead them by the bank's own insertion delay.
+
+- ``clk`` enters at the middle of the north edge. No cell sits over the north
+  row, so the pin's wire runs 146 um down on M7 to a BUFx24 in the spine below
+  it (``clock_input_buffer``). Both the bank trunk and the register tree start
+  at that buffer's output.
+- The bank trunk is a tree of matched BUFx24 stages on the spine's centre
+  line: one midway between the outer bank clock pins, one midway between each
+  pair of columns, one at each column. The bank clock pins sit at the east end
+  of each bank (x = 109.9, 228.3, 346.7 and 465.0 um), column k's two pins
+  facing each other across the spine, and each column buffer drives both,
+  43 um above and below it. Every bank pin sees the same cells and the same
+  lengths of wire, so the eight pins arrive together at every corner and for
+  any wire estimate.
+- The register tree is built by the tree builder from the clock input's net,
+  without dummy loads and with a buffer at least every 60 um. A chain of
+  BUFx12f stages at its root delays it until the mean register arrival is the
+  latest bank pin plus the bank's mean insertion delay at SS, plus 15 ps that
+  leave the broadcast's hold at the bank inputs in hand.
+- The bank's views carry that mean insertion, measured on the routed bank with
+  its extracted parasitics (228.6 ps at SS in bank-route-2). It is the bank's
+  register tree alone: the SRAM clock pins hang on their own buffers at the
+  band's edge, each on the tap of the register tree that brings it closest to
+  the register mean.
+- The balance is set on placement estimates at the tree stage and set again on
+  the global routes, where the chain's stages are resized until the error is
+  under 6 ps. The routed levels are checked against the targets below by the
+  clock arrival check.
+
+.. list-table:: Clock targets, extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Bank insertion, clock pin to mean register arrival
+     - at most 270 ps
+     - at most 170 ps
+   * - Spread of the bank's register arrivals
+     - at most 60 ps
+     - at most 40 ps
+   * - Spread of the eight bank clock pins at the top
+     - at most 10 ps
+     - at most 10 ps
+   * - Mean of each top register group against the top's mean
+     - within 30 ps
+     - within 30 ps
+   * - Bank registers (pin plus insertion) against the top's mean
+     - within 25 ps
+     - within 40 ps
+   * - Bank registers as the top's views give them against flat timing
+     - within 10 ps
+     - within 10 ps
+   * - Spread of two register groups that exchange data, taken together
+     - at most 120 ps
+     - at most 120 ps
+
+The limits come from the crossings. Hold at the north inputs has a minimum
+input delay of zero from the mean arrival, so a port register clocked later
+than the mean needs that much more data delay, and the 140 um from the pins
+give about 40 ps at FF. The broadcast and the return cross up to 230 um of
+wire, which keeps their hold paths long, but their setup budgets (500 and
+600 ps) leave about 60 ps, of which OCV on the uncommon clock paths takes
+about a tenth of their insertion. At FF the trunk, which is mostly wire, speeds
+up less than the chain and the bank's tree, which are mostly cells, so the
+bank registers may drift from the top's by more there than at SS.
 
 In the at-speed modes the scan inputs are held as well as ``scan_en``. They
 reach only the SI pins at the head of each chain, which ``scan_en`` masks, but

@@ -353,6 +353,36 @@ foreach corner $corners {
     }
   }
 
+  # OFFSETS FROM THE TOP'S MEAN
+  # The top's mean is taken over its units, which share no register; the north port registers also
+  # sit in u_steer and u_return.
+  set units {steer return ring_west ring_east maint mbist config reset}
+  set count 0
+  set sum 0.0
+  foreach unit $units {
+    if {![dict exists $measured top.$unit]} {
+      lappend problems "$corner: no mean for top.$unit"
+      continue
+    }
+    lassign [dict get $measured top.$unit] pins - mean
+    set count [expr {$count + $pins}]
+    set sum [expr {$sum + $pins * $mean}]
+  }
+  if {$count > 0} {
+    set top_mean [expr {$sum / $count}]
+    foreach group [concat $units north_ports bank_registers] {
+      if {[dict exists $measured top.$group]} {
+        figure $corner offset.$group offset [expr {[lindex [dict get $measured top.$group] 2] - $top_mean}]
+      }
+    }
+  }
+  foreach group {top.bank_pins bank.registers} {
+    if {[dict exists $measured $group]} {
+      lassign [dict get $measured $group] - low - high
+      figure $corner spread.[string map {. _} $group] spread [expr {$high - $low}]
+    }
+  }
+
   # SKEW BETWEEN GROUPS THAT EXCHANGE DATA
   set pairs {
     north_ports steer
@@ -400,29 +430,46 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# A row's group may be a pattern, which serves every figure that no row names exactly.
+proc target_for {targets key} {
+  if {[dict exists $targets $key]} {
+    return $key
+  }
+  lassign $key corner group name
+  foreach candidate [dict keys $targets] {
+    lassign $candidate target_corner target_group target_name
+    if {$target_corner eq $corner && $target_name eq $name && [string match $target_group $group]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+set unmet $targets
+
 set table {}
 dict for {key value} $figures {
   lassign $key corner group name
   set verdict ""
-  if {![dict exists $targets $key]} {
+  set target [target_for $targets $key]
+  if {$target eq ""} {
     if {$name ne "pins"} {
       lappend problems "$corner $group $name $value has no target"
       set verdict "no target"
     }
   } else {
-    lassign [dict get $targets $key] low high
+    lassign [dict get $targets $target] low high
     if {($low ne "-" && $value < $low) || ($high ne "-" && $value > $high)} {
       lappend problems "$corner $group $name $value outside $low to $high"
       set verdict miss
     }
-    dict unset targets $key
+    dict unset unmet $target
   }
   dict set table [list $corner $group] $name $value
   if {$verdict ne ""} {
     dict set table [list $corner $group] verdict $verdict
   }
 }
-dict for {key bounds} $targets {
+dict for {key bounds} $unmet {
   lappend problems "target [join $key { }] matches no figure"
 }
 
@@ -433,7 +480,12 @@ foreach key [concat {*}[lmap corner $corners {lsearch -all -inline -index 0 [dic
   foreach name {pins min mean max} {
     lappend cells [expr {[dict exists $row $name] ? [dict get $row $name] : ""}]
   }
-  set spreads [expr {[dict exists $row skew] ? [dict get $row skew] : [dict exists $row difference] ? [dict get $row difference] : ""}]
+  set spreads ""
+  foreach name {skew difference offset spread} {
+    if {[dict exists $row $name]} {
+      set spreads [dict get $row $name]
+    }
+  }
   set verdict [expr {[dict exists $row verdict] ? [dict get $row verdict] : ""}]
   puts [format "%-6s %-32s %6s %8s %8s %8s %8s  %s" {*}$key {*}$cells $spreads $verdict]
 }
