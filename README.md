@@ -8,8 +8,8 @@ failing lines over a disable channel, scrubs in the background and runs an at-sp
 The ring segment of the interconnect passes through with two register stages. Full scan is four chains per bank and
 four at the top.
 
-The specification, the interface document (what is seen at the ports and registers) and the design review table
-are in doc/.
+The specification, the interface document (what is seen at the ports and registers), the integration notes and the
+design review table are in doc/.
 
 ![The routed bank partition](runs/l3d_bank_routed.png)
 
@@ -91,5 +91,6 @@ a long run.
 | `make flat-timing`, `make sram-pins`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
 | `make pictures` | The layout pictures in runs/ |
+| `make views` | The hand-off views of both levels from the routed databases into build/views/: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode, the ring pin order and the clock insertion (nukupuu-l3d integration notes, Views) |
 
 Stages are redone when the content of their inputs changes: each depends on a checksum stamp under build/stamps.
