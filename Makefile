@@ -40,7 +40,7 @@ $(BUILD)/stamps/%.sha: FORCE
 STAMP_rtl = $(sort $(wildcard rtl/*.sv))
 STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(sort $(wildcard rtl/l3d_ecc_*.sv rtl/l3d_bank*.sv))
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
-STAMP_slice_flow = $(filter-out flow/slice/eco.tcl,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
+STAMP_slice_flow = $(filter-out flow/slice/eco.tcl flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
 STAMP_slice_eco = flow/slice/eco.tcl
 
 # CI
@@ -228,3 +228,4 @@ FORCE:
 
 # OWN CHECKS IN FILES OF THEIR OWN
 include flow/clock_arrivals.mk
+include flow/views.mk

@@ -792,8 +792,7 @@ bank's clock pin must lead them by the bank's own insertion delay.
 - The register tree is built by the tree builder from the clock input's net,
   without dummy loads and with a buffer at least every 60 um. A chain of
   BUFx12f stages at its root delays it until the mean register arrival is the
-  latest bank pin plus the bank's mean insertion delay at SS, plus 15 ps that
-  leave the broadcast's hold at the bank inputs in hand.
+  latest bank pin plus the bank's mean insertion delay at SS.
 - The bank's views carry that mean insertion, measured on the routed bank with
   its extracted parasitics (228.6 ps at SS in bank-route-2). It is the bank's
   register tree alone: the SRAM clock pins hang on their own buffers at the

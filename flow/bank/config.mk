@@ -84,8 +84,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # tracks it holds back. It stops after ten iterations with its overflow, which detailed route takes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # repair_design on global-route parasitics stalled for over 20 minutes at its 3,000th net after a
-# clean route (bank-route-1). The tree stage leaves setup and hold met, and the last misses are
-# mended on the routed database instead.
+# clean route (bank-route-1), so the flow's repair there is skipped. Setup and hold alone are
+# repaired on global route in sram_clock_route.tcl, after the SRAM clock nets are routed.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The antenna pass after a global route with overflow left the flow without routes to estimate
 # (bank-route-2). ASAP7 has no antenna rules and no diode, so the pass is skipped.

@@ -123,9 +123,15 @@ foreach net [get_nets sram_clock_*] {
 }
 
 # REPAIR
-# Slews at the routed bank came out up to 40 ps above the 320 ps limit at SS (bank-route-1), and
-# repair after global route stalls, so slew is repaired here with a margin.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# The flow bars every SDF cell so that synthesis maps no scan flop, which also kept the resizer from
+# upsizing them: rd_q drove its loads from SDFHx1 at 251 ps of slew and set the worst setup path
+# (bank-route-2). The stronger scan flops are freed for repair.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
+# Slews at the routed bank came out up to 50 ps above the 320 ps limit at SS with a 20% margin
+# (bank-route-2), most on the scan enables of rd_q, and repair after global route stalls, so slew is
+# repaired here with a wider margin.
+repair_design -slew_margin 35 -cap_margin 10 -verbose
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,19 @@
 set block [ord::get_db_block]
 
+# TIMING ON GLOBAL ROUTE
+# The tree stage's estimates missed the routed bank by up to 150 ps of setup on rd_q and 37 ps of
+# hold at the SRAM write pins at FF (bank-route-2). repair_design on these parasitics stalled
+# (bank-route-1), so only timing is repaired here. It runs first, in the state the flow leaves: after
+# the SRAM clock nets' own incremental routes, repair_timing stopped with EST-0104.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -verbose
+
 # SRAM CLOCK NETS
 # The global router keeps a clock net on the clock layers only if it drives no register clock pin.
 # An SRAM clock pin counts as one, so the SRAM clock nets were routed as signals on M2 and M3, with
@@ -45,9 +59,12 @@ foreach pair $sram_pins {
     error "[$net getName] still runs on M2 or M3"
   }
 }
+
 write_guides $::env(RESULTS_DIR)/route.guide
 
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 foreach pair $sram_pins {
   set pin [get_pins -of_objects [get_nets [[lindex $pair 1] getName]] -filter "direction==input"]
   puts [format "%s: arrival %.0f ps, slew %.0f ps at SS (global route, at the layer's own width)" \

@@ -34,4 +34,10 @@ if {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+# The top balances its registers against the mean arrival at the bank's registers.
+source /opt/signoff/sdc.tcl
+set insertion_file [open [file rootname $::env(BANK_LIB)].insertion w]
+puts $insertion_file [format %.1f [mean_clock_arrival clk]]
+close $insertion_file
+
 write_timing_model -library_name l3d_bank_$corner -cell_name l3d_bank $::env(BANK_LIB)

@@ -74,12 +74,15 @@ export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The tree is estimated on M5, so it is routed on M4 and above, as the bank's is.
+export MIN_CLK_ROUTING_LAYER = M4
 
 # The first full pass routes the top however dirty: global route left 6,453 overflow in the middle of
 # the spine after five iterations (slice-route-1), and its remainder goes to the detailed router,
 # whose violations are counted and listed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/clock_balance.tcl
 # The platform has no antenna diode, so the repair can change nothing, and with overflow left after
 # global route its attempt dropped the routes, after which the stage stopped (EST-0005, slice-route-2).
 export SKIP_ANTENNA_REPAIR = 1
@@ -107,13 +110,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Branches behind clock gates arrived up to 270 ps before the free ones (run top-4), so the builder
 # keeps the number of levels alike across the gates.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The builder's 976 dummy loads drove nothing (slice-route-3), and unbuffered wires of more than
+# 60 um left the ring stages' clocks mostly wire, 97 ps early at SS and 90 ps late at FF. Both off,
+# the tree's mean arrival came 22 ps earlier on the placed top.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load \
+                  -distance_between_buffers 60
 
-# The bank clock pins join the tree after it is built, at their views'
-# insertion delay ahead of the top's registers (cts_repair.tcl). Only views of
-# a routed bank carry a usable one.
-export L3D_BANK_SLOW_LIB = $(BANK_SLOW_LIB)
-export L3D_BANK_INSERTION = $(if $(BANK_GDS),view,none)
+# The bank clock pins join the tree after it is built, at the bank's insertion
+# delay ahead of the top's registers (cts_repair.tcl). Only the views of a routed
+# bank carry one, the mean arrival at its registers at SS.
+export L3D_BANK_INSERTION = $(if $(BANK_GDS),$(BANK_VIEWS)/l3d_bank_slow.insertion,none)
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(SLICE_DIR)/final_report.tcl

@@ -8,171 +8,140 @@ estimate_parasitics -placement
 set register_arrival [mean_clock_arrival clk slow]
 
 # BANK INSERTION DELAY
-# A bank's registers are clocked its insertion delay after its clock pin, so the pin is brought in
-# that much ahead of the top's registers. Only views of a bank with its own tree carry a usable
-# max_clock_tree_path. A placed bank's views give the delay of its unbuffered clock net there
-# (1.7 ns at SS), and its pin is then balanced with the top's registers.
+# A bank's registers are clocked its insertion delay after its clock pin, so the pin is brought in that
+# much ahead of the top's registers. The bank's views come with the mean arrival at its registers,
+# measured on its routed database at SS. Views of a placed bank have no tree, and its pin is then
+# balanced with the top's registers.
 set insertion 0.0
-if {$::env(L3D_BANK_INSERTION) eq "view"} {
-  set view [open $::env(L3D_BANK_SLOW_LIB)]
-  set text [read $view]
-  close $view
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-          $text -> insertion]} {
-    error "no max_clock_tree_path on the clock pin of $::env(L3D_BANK_SLOW_LIB)"
+if {$::env(L3D_BANK_INSERTION) ne "none"} {
+  set file [open $::env(L3D_BANK_INSERTION)]
+  set insertion [string trim [read $file]]
+  close $file
+  if {![string is double -strict $insertion] || $insertion <= 0} {
+    error "no insertion delay in $::env(L3D_BANK_INSERTION)"
   }
 }
-# TAPS
-# Nets of the ungated clock tree, reached from clk through buffers alone, with the arrival at each
-# driver. The tree builder's dummy loads drive nothing and are passed over.
-proc clock_taps {block} {
-  set taps {}
-  set frontier [list [[$block findBTerm clk] getNet]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-          lappend next $output
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $taps
-}
 
-proc bank_arrival {bank_name} {
-  estimate_parasitics -placement
-  return [get_property [get_pins $bank_name/clk] arrival_max_rise]
-}
-
-# BANK CLOCK BUFFERS
-# Each bank clock pin gets a buffer in the spine row next to it. Each is measured alone on the root
-# of the register tree, the earliest net that a buffer drives, to find how early its pin can be.
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# CLOCK INPUT
+# clk comes down from the north edge over the banks, where no cell sits. Its first buffer stands in the
+# spine below the pin, and the bank trunk and the register tree both start from its output.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set root_net [lindex [lsort -real -index 1 [clock_taps $block]] 0 0]
-set bank_buffers {}
-set bank_buffer_names {}
-set earliest 0.0
-set index 0
-foreach bank_name $::detached_banks {
-  set clock_pin [[$block findInst $bank_name] findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  if {$pin_y > ($spine_bottom + $spine_top) / 2} {
-    set buffer_y [expr {$spine_top - 2 * $row_height}]
-  } else {
-    set buffer_y [expr {$spine_bottom + $row_height}]
-  }
+set middle_y [expr {($spine_bottom + $spine_top) / 2 / $row_height * $row_height}]
+set clock_port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
-  set buffer [odb::dbInst_create $block $buffer_master "bank_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "bank_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $buffer_y
+proc place_clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $root_net
-  set earliest [expr {max($earliest, [bank_arrival $bank_name])}]
-  [$buffer findITerm A] disconnect
-  lappend bank_buffers $buffer
-  lappend bank_buffer_names [$buffer getName]
-  incr index
+  return $buffer
 }
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set spine_net [clock_net clock_spine]
+foreach iterm [$clock_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $spine_net
+}
+place_clock_buffer clock_input_buffer $trunk_master $port_x [expr {$spine_top - 2 * $row_height}] \
+  $clock_port_net $spine_net
+
+# BANK TRUNK
+# The bank clock pins sit at the east end of each bank, column k's two banks at one x, facing the spine
+# from above and below. A tree of matched stages reaches them: one buffer midway between the outer
+# columns, one midway between each pair, and one at each column on the spine's centre line, which
+# drives the pins of its two banks 43 um above and below. Every bank pin then sees the same cells and
+# the same lengths of wire, whatever the corner and however the wires are estimated.
+set column_x {}
+foreach column {0 1 2 3} {
+  lassign [[[$block findInst u_bank$column] findITerm clk] getAvgXY] found x y
+  lappend column_x $x
+}
+set root_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+
+set trunk_net [clock_net bank_clock_trunk]
+set west_net [clock_net bank_clock_west]
+set east_net [clock_net bank_clock_east]
+set trunk_buffers {}
+lappend trunk_buffers [place_clock_buffer bank_clock_root $trunk_master $root_x $middle_y $spine_net $trunk_net]
+lappend trunk_buffers [place_clock_buffer bank_clock_west_buffer $trunk_master $west_x $middle_y $trunk_net $west_net]
+lappend trunk_buffers [place_clock_buffer bank_clock_east_buffer $trunk_master $east_x $middle_y $trunk_net $east_net]
+foreach column {0 1 2 3} {
+  set net [clock_net bank_clock_$column]
+  set feed [expr {$column < 2 ? $west_net : $east_net}]
+  lappend trunk_buffers [place_clock_buffer bank_clock_buffer_$column $trunk_master [lindex $column_x $column] \
+    $middle_y $feed $net]
+  foreach bank [list $column [expr {$column + 4}]] {
+    [[$block findInst u_bank$bank] findITerm clk] connect $net
+  }
+}
+set bank_buffer_names {}
+foreach buffer $trunk_buffers {
+  lappend bank_buffer_names [$buffer getName]
+}
+detailed_placement
+foreach buffer $trunk_buffers {
+  $buffer setPlacementStatus FIRM
+}
+
+proc bank_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach bank {0 1 2 3 4 5 6 7} {
+    lappend arrivals [get_property [get_pins u_bank$bank/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+set arrivals [bank_arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set register_arrival [mean_clock_arrival clk slow]
 
 # REGISTER TREE DELAY
-# A bank's registers are clocked its insertion delay after its pin. Where even the clock port's own
-# net brings a bank pin in too late for that (slice-route-2: 258 ps at the earliest against a target
-# of 113 ps), the whole register tree starts later, behind a chain of buffers at its root, until its
-# mean arrival is the latest bank's earliest pin arrival plus the insertion delay.
-set needed [expr {$earliest + $insertion + 15.0}]
-puts [format "Bank clock pins: earliest %.0f ps, insertion %.0f ps, registers at %.0f ps, needed %.0f ps" \
-  $earliest $insertion $register_arrival $needed]
+# A bank's registers are clocked its insertion delay after its pin, so the top's register tree starts
+# behind a chain of buffers at its root until its mean arrival is the latest bank pin's arrival plus
+# that delay.
+set needed [expr {$latest + $insertion}]
+puts [format "Bank clock pins: %s ps, insertion %.0f ps, registers at %.0f ps, needed %.0f ps" \
+  [join [lmap a $arrivals {format %.0f $a}] " "] $insertion $register_arrival $needed]
 set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tree_loads {}
+foreach iterm [$spine_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $bank_buffer_names [[$iterm getInst] getName]] < 0} {
+    lappend tree_loads $iterm
+  }
+}
+lassign [[lindex $tree_loads 0] getAvgXY] found tree_x tree_y
+set chain_net $spine_net
 set chain 0
-if {$needed > $register_arrival} {
-  set tree_loads {}
-  foreach iterm [$root_net getITerms] {
-    if {[lsearch -exact $bank_buffer_names [[$iterm getInst] getName]] < 0 && [$iterm isInputSignal]} {
-      lappend tree_loads $iterm
-    }
+while {$register_arrival < $needed - 8.0 && $chain < 24} {
+  set stage_net [clock_net clock_delay_$chain]
+  set stage [place_clock_buffer clock_delay_buffer_$chain $chain_master $tree_x $tree_y $chain_net $stage_net]
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $stage_net
   }
-  lassign [[lindex $tree_loads 0] getAvgXY] found root_x root_y
-  set chain_net $root_net
-  while {$register_arrival < $needed - 8.0 && $chain < 24} {
-    set stage [odb::dbInst_create $block $chain_master "clock_delay_buffer_$chain"]
-    set stage_net [odb::dbNet_create $block "clock_delay_$chain"]
-    $stage_net setSigType CLOCK
-    [$stage findITerm A] connect $chain_net
-    [$stage findITerm Y] connect $stage_net
-    $stage setLocation $root_x $root_y
-    $stage setPlacementStatus PLACED
-    foreach iterm $tree_loads {
-      $iterm disconnect
-      $iterm connect $stage_net
-    }
-    set chain_net $stage_net
-    incr chain
-    estimate_parasitics -placement
-    set register_arrival [mean_clock_arrival clk slow]
-  }
+  set chain_net $stage_net
+  incr chain
+  estimate_parasitics -placement
+  set register_arrival [mean_clock_arrival clk slow]
 }
-set target [expr {$register_arrival - $insertion}]
-puts [format "Register tree: %d delay buffers, mean register arrival %.0f ps, bank pin target %.0f ps" \
-  $chain $register_arrival $target]
-
-# ATTACH
-# The delay from tap to bank pin is known for the root net. The taps whose arrival plus that delay
-# comes closest to the target, among those near the buffer and over the whole tree, are tried in
-# turn, and the pin stays on the one measured closest. A prediction alone missed by up to 258 ps,
-# since a far tap adds its own wire.
-set taps [clock_taps $block]
-set reach [expr {80 * [$tech getDbUnitsPerMicron]}]
-set tries 5
-foreach bank_name $::detached_banks buffer $bank_buffers {
-  [$buffer findITerm A] connect $root_net
-  set added [expr {[bank_arrival $bank_name] - [lindex [lsort -real -index 1 $taps] 0 1]}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-
-  set near {}
-  set all {}
-  foreach tap $taps {
-    set predicted [expr {abs([lindex $tap 1] + $added - $target)}]
-    lappend all [list {*}$tap $predicted]
-    set driver [[lindex $tap 0] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found tap_x tap_y
-    if {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y) <= $reach} {
-      lappend near [list {*}$tap $predicted]
-    }
-  }
-  set candidates [concat [lrange [lsort -real -index 2 $near] 0 [expr {$tries - 1}]] \
-                         [lrange [lsort -real -index 2 $all] 0 [expr {$tries - 1}]]]
-
-  set best ""
-  foreach candidate $candidates {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $candidate 0]
-    set arrival [bank_arrival $bank_name]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best [list [lindex $candidate 0] $arrival]
-    }
-  }
-  lassign $best tap_net arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap_net
-  puts [format "%s/clk on %s: %.0f ps, target %.0f ps, mean register arrival %.0f ps" \
-    $bank_name [$tap_net getName] $arrival $target $register_arrival]
-}
+set arrivals [bank_arrivals]
+puts [format "Register tree: %d delay buffers, mean register arrival %.0f ps; bank pins %s ps" \
+  $chain $register_arrival [join [lmap a $arrivals {format %.0f $a}] " "]]
 
 # CONSTRAINTS AGAIN
 # The reference register of the port budgets moved with the tree's delay.
@@ -183,6 +152,21 @@ estimate_parasitics -placement
 report_clock_skew
 
 # REPAIR
-repair_timing_helper
+# The flow bars every SDF cell so that synthesis maps no scan flop, which also kept the resizer from
+# upsizing them. The stronger scan flops are freed for repair.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
+# Slew and capacitance first, with a margin: the routed top had 826 slew misses at SS, most at port
+# buffers and the broadcast (slice-route-3).
+repair_design -slew_margin 30 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Hold repair turned port buffers into HB delay cells of up to 300 ps and put one on a ring input that
+# only a corner without a miss there asked for (slice-route-3). The port buffers are kept as sized, so
+# that hold is mended by buffers of its own where a corner needs them.
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_dont_touch $port_buffers
 detailed_placement
 check_placement -verbose

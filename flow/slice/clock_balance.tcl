@@ -1,0 +1,70 @@
+# BALANCE ON GLOBAL ROUTE
+# The tree stage balanced the register tree against the bank pins on placement estimates, which missed
+# the routed top by up to 300 ps of skew between u_steer and u_bank4 (flat-timing-3). Here the same
+# balance is measured on the global routes and trimmed by resizing the delay chain at the register
+# tree's root, or the bank trunk's root where the chain is empty. Resizing keeps every connection, so
+# the routes stay valid.
+set ::clock_tree_built 1
+source $::env(L3D_CONSTRAINTS)/l3d_slice_flow.sdc
+estimate_parasitics -global_routing
+
+set insertion 0.0
+if {$::env(L3D_BANK_INSERTION) ne "none"} {
+  set file [open $::env(L3D_BANK_INSERTION)]
+  set insertion [string trim [read $file]]
+  close $file
+}
+
+proc balance_error {insertion} {
+  estimate_parasitics -global_routing
+  set latest 0.0
+  foreach bank {0 1 2 3 4 5 6 7} {
+    set latest [expr {max($latest, [get_property [get_pins u_bank$bank/clk] arrival_max_rise])}]
+  }
+  return [expr {[mean_clock_arrival clk slow] - ($latest + $insertion)}]
+}
+
+# Slowest first: a stage is slowed while the registers come too early and sped up while they come
+# too late.
+set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set stages [lsort -dictionary [get_cells -quiet clock_delay_buffer_*]]
+set bank_side 0
+if {[llength $stages] == 0} {
+  set stages [get_cells bank_clock_root]
+  set bank_side 1
+}
+
+set error [balance_error $insertion]
+puts [format "Clock balance on global route: registers %+.1f ps from the bank registers' target" $error]
+for {set round 0} {$round < 12 && abs($error) > 6.0} {incr round} {
+  set slower [expr {($error < 0) != $bank_side}]
+  set changed 0
+  foreach stage $stages {
+    set index [lsearch -exact $sizes [get_property [get_lib_cells -of_objects $stage] name]]
+    set next [expr {$slower ? $index - 1 : $index + 1}]
+    if {$index >= 0 && $next >= 0 && $next < [llength $sizes]} {
+      replace_cell $stage [lindex $sizes $next]
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  set previous $error
+  set error [balance_error $insertion]
+  puts [format "  %s resized: %+.1f ps" [get_full_name $stage] $error]
+  if {abs($error) > abs($previous)} {
+    replace_cell $stage [lindex $sizes $index]
+    set error [balance_error $insertion]
+    break
+  }
+}
+puts [format "Clock balance after trim: %+.1f ps" $error]
+foreach bank {0 1 2 3 4 5 6 7} {
+  set pin [get_pins u_bank$bank/clk]
+  puts [format "  u_bank%d/clk: %.1f ps, slew %.1f ps" $bank [get_property $pin arrival_max_rise] \
+    [get_property $pin slew_max]]
+}
+detailed_placement
+check_placement -verbose
