@@ -980,9 +980,10 @@ check of our own in every mode (see Verification).
 Power grid and IR drop
 ======================
 
-- Banks have M1 and M2 rails, M5 straps and their supply pins on M5.
-- The top has M5 straps in the spine and M8 and M9 meshes, with stacked vias
-  down to every M5 strap of the banks.
+- Banks have M1 and M2 rails and M5 straps, 0.12 um wide at a 5.4 um pitch
+  for each rail, which are also their supply pins (21 a rail).
+- The top has M5 straps in the spine and M8 and M9 meshes over the whole die,
+  with stacked vias down to every M5 strap of the banks and the spine.
 - Each rail is fed at points on M9 under the chip's bumps. We take a 50 um
   bump pitch for each rail, with the VSS grid offset from the VDD grid by
   25 um in x and y, which gives 9 x 6 = 54 feed points per rail on the die.
@@ -1010,6 +1011,91 @@ their drops add.
      - 2.5%
      - 15.75 mV
      -
+
+Current
+-------
+
+A bank draws 58.95 mW in its own sign-off run (bank-signoff-3), 93.6 mA at
+0.63 V, and the spine about 24 mW (slice-ir-1). A rail therefore carries about
+787 mA, 0.50 W on 0.176 mm2 (2.8 W/mm2), and a bump 14.6 mA on average. These
+figures rest on the abstract SRAM model at 3.5 mW a macro, so they are
+estimates.
+
+We use the resistances that the IR check applies: 0.40 ohm/sq on M7, M8 and
+M9, 0.38 on M6 and 0.46 on M5, and per cut 11.8 ohm on V5, 8.2 on V6 and V7 and
+6.3 on V8. The technology LEF gives M8 and M9 no resistance. The platform's
+extraction rules, which the flow uses, give 0.34 and 0.36 ohm/sq there, so the
+figures below are up to 19% pessimistic on the mesh.
+
+M8 and M9 mesh
+--------------
+
+- A strap on M8 or M9 may be at most 2.0 um wide, and two straps whose facing
+  edges are longer than 1 um must be 1.0 um apart (M8.S.8, M9.S.8). The widest
+  mesh is therefore 2.0 um straps with VSS and VDD alternating every 3.0 um, a
+  6.0 um pitch for each rail, and each rail gets a third of both layers.
+- A strap is 0.20 ohm/um. As a sheet, one rail's mesh is 1.2 ohm/sq in each
+  direction. The first grid (1.6 um straps at 10.8 um) was 2.7 ohm/sq.
+- Where an M8 and an M9 strap of one rail cross, 17 x 18 V8 cuts at a 0.114 um
+  pitch give 0.02 ohm.
+
+Stacks to the banks
+-------------------
+
+- Every M8 strap joins each bank M5 strap of its rail below it by a stack of
+  V5, V6 and V7. M6 may be at most 0.64 um tall (M6.W.2), and V7 needs 11 nm of
+  M7 beyond its end cuts (V7.M7.EN.1). Seven cuts at a 0.078 um pitch span
+  0.50 um, and the M6 and M7 landings are 0.522 um tall. At that pitch a
+  0.12 um strap has room for one column of cuts.
+- A stack is 11.8/7 + 8.2/7 + 8.2/7 = 4.0 ohm. A bank has 21 straps of each
+  rail under 24 M8 straps, about 520 stacks a rail, 8 mohm in parallel.
+- A horizontal M6 track is cut at every strap that carries a stack, so each
+  stack row costs about ten M6 tracks across the whole bank (0.522 um of
+  landing and its spacing at the 0.064 um pitch). The 48 rows of a bank take
+  about 470 of its 2,244 M6 tracks (21%), and the ring over the south row and
+  the trunks along the spine edges use the rest. The first grid's 1.536 um
+  landings took about 660 (30%). On M7 each stack takes the track over its
+  strap, 42 of the 1,687 M7 tracks over a bank.
+
+Estimate of the drop
+--------------------
+
+Three terms add at the worst bank pin.
+
+- Spreading from a bump into the mesh. A bump feeds a cell of about 50 x 50 um.
+  As a disc of radius a = 28 um fed at r0 = 1 um, the drop is
+  R I / 2π x (ln(a/r0) - 1/2) = 1.2 x 14.6 mA / 2π x 2.8 = 7.9 mV.
+- The die beyond the last row of bumps. The VSS points leave 88 um between
+  their south row and the die edge, the VDD points 63 um. The current of that
+  strip flows north on M9 alone, J R b² / 2 with J = 4.5 uA/um2, so
+  21 mV on VSS and 11 mV on VDD.
+- Entry into the bank. The IR check draws a bank's current at one node on each
+  supply pin shape, which is the middle of each M5 strap and its far end, 42
+  nodes a rail and about 2.2 mA each. From the middle the current runs along
+  the strap (3.9 ohm/um) to the nearest stack. The nearest M8 strap is 0.4 to
+  0.8 um away for VSS and 2.2 to 2.6 um for VDD, so the path is 2 to 10 ohm of
+  M5 and 4.0 ohm of stack, 13 to 31 mV if all the current took it. The far
+  ends share the load. With the whole of M9 as the source, the stand-in
+  analysis of run slice-grid-1 read 12.5 mV (VSS) and 22.9 mV (VDD) for this
+  term.
+
+The sum is about 30 to 40 mV a rail. The IR check measured 39.2 mV on VSS and
+39.1 mV on VDD (6.2%, run slice-grid-1), at the pins of ``u_bank4``, four times
+the top's 9.45 mV. No layout of M8 and M9 meets the share, for three reasons:
+
+- M9 is as thin as the lower layers in this kit, so even the widest mesh
+  spreads a bump's current at 1.2 ohm/sq. The spreading term alone nears the
+  share.
+- The VSS feed points leave the south 88 um of the die without a bump. If the
+  chip's bump grid runs on past the slice, 70 VSS and 72 VDD bumps lie over
+  the die, not 54, and the drop falls to 23.0 and 31.4 mV (stand-in analysis
+  of slice-grid-1).
+- A bank pin of 0.12 um takes only seven cuts a stack, and the check draws the
+  current at the middle of each pin.
+
+The share can be met only by a change outside the top grid: bumps modelled as
+pads, the full set of VSS bumps over the die, more supply pin shapes on the
+bank's M5 straps, or a new split of the 2.5% between the levels.
 
 Protocol model
 ==============

@@ -187,10 +187,20 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 43 after 20 iterations
      - not routed
      - 176,181
+   * - slice-grid-1
+     - l3d_slice
+     - new top grid on a copy of slice-route-3, IR drop 6.22% VSS and 6.21% VDD at the 54 bump points
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - none beyond a stock block's in two windows of supply shapes
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
 slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
 slice-route-3.rst (with the bank rebuilt, bank-signoff-3, the top's sign-off run and flat-timing-3),
 slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-eco-1.rst (the ECO stage on the routed
-top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points).
+top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points),
+slice-grid-1.rst (the top grid drawn from the current, tried on a copy of the routed top).

@@ -4,14 +4,14 @@
 Each rail is fed at points under the chip's bumps, at a 50 um pitch for each rail, 9 x 6 points on the
 die, with the VSS points 25 um from the VDD points in x and y (nukupuu-l3d specification, Power grid and
 IR drop). The VDD array is centred on the die. Each point is moved in x to the centre of the nearest M9
-strap of its net, so that it lies on the net's wire. The straps follow flow/slice/pdn.tcl: 1.6 um wide
-at a 10.8 um pitch, their centres 1.5 um (VSS) and 5.1 um (VDD) from the core's left edge.
+strap of its net, so that it lies on the net's wire. The straps follow flow/slice/pdn.tcl: 2.0 um wide
+at a 6.0 um pitch, their centres 0.5 um (VSS) and 3.5 um (VDD) from the core's left edge.
 """
 DIE_W, DIE_H = 467.424, 376.92
 CORE_X0 = 2.16
 PITCH, COLUMNS, ROWS, OFFSET = 50.0, 9, 6, 25.0
-STRAP_PITCH = 10.8
-STRAP_CENTRE = {"VSS": CORE_X0 + 1.5, "VDD": CORE_X0 + 1.5 + 1.6 + 2.0}
+STRAP_PITCH = 6.0
+STRAP_CENTRE = {"VSS": CORE_X0 + 0.5, "VDD": CORE_X0 + 0.5 + 2.0 + 1.0}
 
 
 def on_strap(x, net):

@@ -69,18 +69,18 @@ reason = "the hold arm of the 32-bit saturating statistics counters needs 2^32 -
 # placed.
 [power]
 sources.VDD = [
-  ["M9", 28.86, 63.46], ["M9", 82.86, 63.46], ["M9", 136.86, 63.46], ["M9", 180.06, 63.46], ["M9", 234.06, 63.46], ["M9", 288.06, 63.46], ["M9", 331.26, 63.46], ["M9", 385.26, 63.46], ["M9", 428.46, 63.46],
-  ["M9", 28.86, 113.46], ["M9", 82.86, 113.46], ["M9", 136.86, 113.46], ["M9", 180.06, 113.46], ["M9", 234.06, 113.46], ["M9", 288.06, 113.46], ["M9", 331.26, 113.46], ["M9", 385.26, 113.46], ["M9", 428.46, 113.46],
-  ["M9", 28.86, 163.46], ["M9", 82.86, 163.46], ["M9", 136.86, 163.46], ["M9", 180.06, 163.46], ["M9", 234.06, 163.46], ["M9", 288.06, 163.46], ["M9", 331.26, 163.46], ["M9", 385.26, 163.46], ["M9", 428.46, 163.46],
-  ["M9", 28.86, 213.46], ["M9", 82.86, 213.46], ["M9", 136.86, 213.46], ["M9", 180.06, 213.46], ["M9", 234.06, 213.46], ["M9", 288.06, 213.46], ["M9", 331.26, 213.46], ["M9", 385.26, 213.46], ["M9", 428.46, 213.46],
-  ["M9", 28.86, 263.46], ["M9", 82.86, 263.46], ["M9", 136.86, 263.46], ["M9", 180.06, 263.46], ["M9", 234.06, 263.46], ["M9", 288.06, 263.46], ["M9", 331.26, 263.46], ["M9", 385.26, 263.46], ["M9", 428.46, 263.46],
-  ["M9", 28.86, 313.46], ["M9", 82.86, 313.46], ["M9", 136.86, 313.46], ["M9", 180.06, 313.46], ["M9", 234.06, 313.46], ["M9", 288.06, 313.46], ["M9", 331.26, 313.46], ["M9", 385.26, 313.46], ["M9", 428.46, 313.46],
+  ["M9", 35.66, 63.46], ["M9", 83.66, 63.46], ["M9", 131.66, 63.46], ["M9", 185.66, 63.46], ["M9", 233.66, 63.46], ["M9", 281.66, 63.46], ["M9", 335.66, 63.46], ["M9", 383.66, 63.46], ["M9", 431.66, 63.46],
+  ["M9", 35.66, 113.46], ["M9", 83.66, 113.46], ["M9", 131.66, 113.46], ["M9", 185.66, 113.46], ["M9", 233.66, 113.46], ["M9", 281.66, 113.46], ["M9", 335.66, 113.46], ["M9", 383.66, 113.46], ["M9", 431.66, 113.46],
+  ["M9", 35.66, 163.46], ["M9", 83.66, 163.46], ["M9", 131.66, 163.46], ["M9", 185.66, 163.46], ["M9", 233.66, 163.46], ["M9", 281.66, 163.46], ["M9", 335.66, 163.46], ["M9", 383.66, 163.46], ["M9", 431.66, 163.46],
+  ["M9", 35.66, 213.46], ["M9", 83.66, 213.46], ["M9", 131.66, 213.46], ["M9", 185.66, 213.46], ["M9", 233.66, 213.46], ["M9", 281.66, 213.46], ["M9", 335.66, 213.46], ["M9", 383.66, 213.46], ["M9", 431.66, 213.46],
+  ["M9", 35.66, 263.46], ["M9", 83.66, 263.46], ["M9", 131.66, 263.46], ["M9", 185.66, 263.46], ["M9", 233.66, 263.46], ["M9", 281.66, 263.46], ["M9", 335.66, 263.46], ["M9", 383.66, 263.46], ["M9", 431.66, 263.46],
+  ["M9", 35.66, 313.46], ["M9", 83.66, 313.46], ["M9", 131.66, 313.46], ["M9", 185.66, 313.46], ["M9", 233.66, 313.46], ["M9", 281.66, 313.46], ["M9", 335.66, 313.46], ["M9", 383.66, 313.46], ["M9", 431.66, 313.46],
 ]
 sources.VSS = [
-  ["M9", 57.66, 88.46], ["M9", 111.66, 88.46], ["M9", 154.86, 88.46], ["M9", 208.86, 88.46], ["M9", 262.86, 88.46], ["M9", 306.06, 88.46], ["M9", 360.06, 88.46], ["M9", 414.06, 88.46], ["M9", 457.26, 88.46],
-  ["M9", 57.66, 138.46], ["M9", 111.66, 138.46], ["M9", 154.86, 138.46], ["M9", 208.86, 138.46], ["M9", 262.86, 138.46], ["M9", 306.06, 138.46], ["M9", 360.06, 138.46], ["M9", 414.06, 138.46], ["M9", 457.26, 138.46],
-  ["M9", 57.66, 188.46], ["M9", 111.66, 188.46], ["M9", 154.86, 188.46], ["M9", 208.86, 188.46], ["M9", 262.86, 188.46], ["M9", 306.06, 188.46], ["M9", 360.06, 188.46], ["M9", 414.06, 188.46], ["M9", 457.26, 188.46],
-  ["M9", 57.66, 238.46], ["M9", 111.66, 238.46], ["M9", 154.86, 238.46], ["M9", 208.86, 238.46], ["M9", 262.86, 238.46], ["M9", 306.06, 238.46], ["M9", 360.06, 238.46], ["M9", 414.06, 238.46], ["M9", 457.26, 238.46],
-  ["M9", 57.66, 288.46], ["M9", 111.66, 288.46], ["M9", 154.86, 288.46], ["M9", 208.86, 288.46], ["M9", 262.86, 288.46], ["M9", 306.06, 288.46], ["M9", 360.06, 288.46], ["M9", 414.06, 288.46], ["M9", 457.26, 288.46],
-  ["M9", 57.66, 338.46], ["M9", 111.66, 338.46], ["M9", 154.86, 338.46], ["M9", 208.86, 338.46], ["M9", 262.86, 338.46], ["M9", 306.06, 338.46], ["M9", 360.06, 338.46], ["M9", 414.06, 338.46], ["M9", 457.26, 338.46],
+  ["M9", 56.66, 88.46], ["M9", 110.66, 88.46], ["M9", 158.66, 88.46], ["M9", 206.66, 88.46], ["M9", 260.66, 88.46], ["M9", 308.66, 88.46], ["M9", 356.66, 88.46], ["M9", 410.66, 88.46], ["M9", 458.66, 88.46],
+  ["M9", 56.66, 138.46], ["M9", 110.66, 138.46], ["M9", 158.66, 138.46], ["M9", 206.66, 138.46], ["M9", 260.66, 138.46], ["M9", 308.66, 138.46], ["M9", 356.66, 138.46], ["M9", 410.66, 138.46], ["M9", 458.66, 138.46],
+  ["M9", 56.66, 188.46], ["M9", 110.66, 188.46], ["M9", 158.66, 188.46], ["M9", 206.66, 188.46], ["M9", 260.66, 188.46], ["M9", 308.66, 188.46], ["M9", 356.66, 188.46], ["M9", 410.66, 188.46], ["M9", 458.66, 188.46],
+  ["M9", 56.66, 238.46], ["M9", 110.66, 238.46], ["M9", 158.66, 238.46], ["M9", 206.66, 238.46], ["M9", 260.66, 238.46], ["M9", 308.66, 238.46], ["M9", 356.66, 238.46], ["M9", 410.66, 238.46], ["M9", 458.66, 238.46],
+  ["M9", 56.66, 288.46], ["M9", 110.66, 288.46], ["M9", 158.66, 288.46], ["M9", 206.66, 288.46], ["M9", 260.66, 288.46], ["M9", 308.66, 288.46], ["M9", 356.66, 288.46], ["M9", 410.66, 288.46], ["M9", 458.66, 288.46],
+  ["M9", 56.66, 338.46], ["M9", 110.66, 338.46], ["M9", 158.66, 338.46], ["M9", 206.66, 338.46], ["M9", 260.66, 338.46], ["M9", 308.66, 338.46], ["M9", 356.66, 338.46], ["M9", 410.66, 338.46], ["M9", 458.66, 338.46],
 ]
