@@ -63,6 +63,10 @@ export L3D_STRAP_OFFSET = 0.3
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# buffer_ports takes the smallest buffer it may use, and the DONT_USE list leaves the HB delay cells to
+# hold repair, so every port buffer was an HB3 delay cell: 405 ps at a broadcast input at SS in flat
+# timing, and the output buffer on the worst setup path (bank-route-2).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(L3D_BANK_FLOW)/scan_stitch.tcl
 
 # CLOCK TREE

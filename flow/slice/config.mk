@@ -97,6 +97,10 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -verbose 1 -drc_report_iter_step
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# buffer_ports takes the smallest buffer it may use, and the DONT_USE list leaves the HB delay cells to
+# hold repair, so every port buffer was an HB3 delay cell (output972 drove 49 fF at 960 ps of slew,
+# slice-route-3).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_DIR)/detail_place.tcl
 export HOLD_SLACK_MARGIN = 20

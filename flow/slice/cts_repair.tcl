@@ -161,10 +161,11 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 repair_design -slew_margin 30 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-# Hold repair turned port buffers into HB delay cells of up to 300 ps and put one on a ring input that
-# only a corner without a miss there asked for (slice-route-3). The port buffers are kept as sized, so
-# that hold is mended by buffers of its own where a corner needs them.
-set port_buffers [get_cells -quiet {input* output*}]
+# Hold repair turned output port buffers into HB delay cells of up to 300 ps, driving 49 fF at 960 ps
+# of slew (slice-route-3). They are kept as sized, so that hold is mended by buffers of its own. An
+# input port buffer can't be held so: hold repair inserts its delay between the port and that buffer,
+# and stops (RSZ-3009) where it may not.
+set port_buffers [get_cells -quiet output*]
 set_dont_touch $port_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $port_buffers
