@@ -6,7 +6,9 @@ The plan was reviewed before design work by working concrete cases through
 it, and again after its encodings, register map and maintenance rules were
 settled. Each fault found is a row below, with the fix now in the
 specification and the run that shows it. R14 was found later, on the placed
-bank, and is kept here under the same rules.
+bank, and is kept here under the same rules. R19 to R23 come from a review of
+the redrawn clock structure and top grid. Their corrected figures are in the
+specification, and the other fixes are still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,105 @@ bank, and is kept here under the same rules.
        spine's middle fell to 2,047 on the placed top.
      - top global route (slice-route-1 shows the fault, slice-route-2 the
        fix)
+   * - R19
+     - The balance is set at SS alone. After ``clock_input_buffer`` the bank
+       side is the trunk (three BUFx24 and 274 um of wire, 150 to 250 ps at
+       SS and 67 to 75% of that at FF) and the bank's 228.6 ps (147.4 ps at
+       FF). The top side is the BUFx12f chain (15.6 ps a stage at SS, 9.4 ps
+       at FF) and the register tree. With the kit's LVT views on a stand-in
+       of the trunk and chain, bank registers that match the top's mean at
+       SS come 10 to 27 ps after it at FF if the register tree speeds up
+       like the bank's (to 0.645), and up to 34 ps if it speeds up like a
+       chain of cells (to 0.60). The FF target of 40 ps then leaves only 13
+       to 30 ps for the SS offset in that direction, not the 25 ps allowed,
+       and the broadcast's hold at the bank inputs loses the drift with
+       nothing kept in hand.
+     - medium
+     - ``clock_balance.tcl`` measures the error at SS and at FF, with each
+       corner's bank insertion from its own view, and trims the chain until
+       the mean of the two errors is within 6 ps. The bank registers then
+       sit about half the drift ahead of the top's mean at SS and behind it
+       at FF. The SS offset target becomes 20 ps (R21).
+     - open: clock arrival check at SS and FF on the routed levels of the
+       new structure (clock-arrivals-1 measured the old one)
+   * - R20
+     - A request bit into a ``req_q`` flop at the late end of the north port
+       group at FF. The group mean may sit 30 ps after the top's mean, its
+       flops spread 31 ps past that mean (clock-arrivals-1, old tree), the
+       late derate
+       on the capture clock adds about 20 ps (5% of about 400 ps), and hold
+       uncertainty and the flop's hold add 17 ps. The input path needs about
+       100 ps at FF against the 40 ps that 140 um of M7 gives. The plan sets
+       only the group mean against those 40 ps, and does not say at which
+       corner the mean is taken.
+     - medium
+     - Every budget counts from the mean arrival of its own corner. The
+       budget table gets a hold row for the north inputs: minimum input
+       delay zero, about 60 ps of hold delay at FF on each of the 536
+       request inputs, taken as about 100 ps of the 600 ps setup budget at
+       SS. The sentence deriving the 30 ps group target from the 40 ps of
+       wire is replaced by this row.
+     - open: hold at FF on the north inputs in flat timing, and the count
+       of hold buffers on them in the routed top
+   * - R21
+     - OCV on the clock paths after ``clock_input_buffer``, 5% a side at SS.
+       The broadcast and the return lose 38 to 52 ps (trunk and bank
+       insertion, 380 to 520 ps a side), the north ports 25 to 30 ps (the
+       whole insertion on one side) and the ring stages 15 to 40 ps (the
+       register tree below its root). The plan leaves the two bank
+       crossings about 60 ps and takes a tenth of the insertion, which leaves
+       8 to 22 ps, less than the 25 ps SS offset that the targets allow. The
+       ring and the north ports keep far more than their OCV.
+     - low
+     - The derivation counts what each level already holds. Each level
+       times its own side against the ideal mean, so flat timing adds only
+       5% of the trunk (8 to 15 ps at SS), drops 5% of the common part
+       (3 to 5 ps) and gets back one 30 ps setup uncertainty. A crossing
+       that just meets both levels keeps at least 20 ps less the offset, so
+       the SS offset target becomes 20 ps. For hold only 8 ps comes back, so
+       the budget table gets minimum delays for the bank ports that keep
+       40 ps of hold margin between the levels at FF (the FF target and 5%
+       of the trunk, less that 8 ps).
+     - open: flat timing across both levels at SS and FF on the new
+       structure
+   * - R22
+     - Worst path on VSS, from the feed points to the pins of ``u_bank4``:
+       spreading from a bump fed at one point (7.9 mV), the 88 um south
+       strip without a bump (21 mV), V8 (0.3 mV), then 4.0 ohm of stack and
+       2 to 10 ohm of M5 for the 2.2 mA that the check draws at the middle
+       of each pin (12.5 mV in the stand-in). 39.2 mV against 9.45 mV. The
+       first two terms alone are 29 mV on VSS, more than the whole 2.5%
+       (15.75 mV), so the new split between the levels that the plan offered
+       cannot work, and the full bump set alone reads 23.0 and 31.4 mV.
+       The plan also said a 50 um grid gives 54 points a rail on the die
+       (it gives 70 VSS and 72 VDD).
+     - high
+     - All three changes together. Each bump is fed over its footprint, the
+       M9 straps of its rail within 20 x 20 um (about 1.1 mV of spreading).
+       Every bump of the 50 um grid over the die is a feed point, which
+       leaves at most 39 um of edge strip (4.1 mV on VSS, 3.1 mV on VDD). The bank's LEF
+       gives each M5 strap one pin shape per 6 um between the M8 straps of
+       its rail, so the check draws 0.19 mA beside each stack (about 1.5
+       mV). About 7 mV on VSS and 6 mV on VDD, an estimate on the abstract
+       SRAM model. The split option is struck and the count of bumps
+       corrected in the specification.
+     - open: IR check of the top with the three changes (slice-grid-1 shows
+       the fault)
+   * - R23
+     - The stack landings are wide shapes, which need 0.072 um of spacing.
+       An M6 row of stacks blocks about 11 tracks (0.70 um), so the 48 rows
+       of a bank take about 530 of its 2,244 M6 tracks, not 470. On M7 a
+       stack column blocks three to five tracks, about 130 to 190 a bank,
+       not 42. About 67 of the 288 ring bits and 7 to 12% of the north
+       wires start in a blocked track and must jog within 6 um of the
+       edge. The spine loses the same quarter of its M6, and the
+       plan's 3,400 wires at 46.5 tracks a micron fill 73 um, not the 85 um
+       stated. The stack count of 21 x 24 is 504, not about 520.
+     - low
+     - Counts corrected in the specification: about 530 M6 and 130 to 190
+       M7 tracks a bank, 79 um of the 85.32 um spine once the stacks are
+       counted, and the 516 (VDD) and 527 (VSS) stacks a bank that
+       slice-grid-1 counted under 24 or 25 M8 straps. Pins stay where they
+       are, and the bits that start in a blocked track jog.
+     - open: detailed route of the top with the new stacks (slice-grid-1 did
+       not route)

@@ -973,8 +973,10 @@ Die
   40.5 um spine. The placed top has 26,700 cells and about 6,100 repair
   buffers rather than the 16,000 cells estimated, and about 3,400 wires cross
   the spine beside its middle (run top-4). At 46.5 usable tracks a micron on
-  M2, M4 and M6, with a third of M2 and M4 left to the cells, they need about
-  85 um.
+  M2, M4 and M6, with a third of M2 and M4 left to the cells, they fill about
+  73 um. The stacks of the top grid take about a quarter of the M6 tracks in
+  the spine as well (Stacks to the banks), which leaves 42.9 tracks a micron
+  and raises this to about 79 um of the 85.32 um.
 - The 1,075 north pins (536 request, 524 return, 13 disable, clock and reset)
   take 138 um of the north edge on M7 at one pin every second 0.064 um track,
   centred over ``u_bank1`` and ``u_bank2``.
@@ -1051,7 +1053,8 @@ Power grid and IR drop
   with stacked vias down to every M5 strap of the banks and the spine.
 - Each rail is fed at points on M9 under the chip's bumps. We take a 50 um
   bump pitch for each rail, with the VSS grid offset from the VDD grid by
-  25 um in x and y, which gives 9 x 6 = 54 feed points per rail on the die.
+  25 um in x and y. Such a grid puts 70 VSS and 72 VDD bumps over the die,
+  and the IR check is fed at 9 x 6 = 54 of them per rail.
 - Every SRAM is counted at 3.5 mW (31.5 mW in a bank, 252 mW in the slice).
 
 The static drop limit of 2.5% per rail is split between the levels, because
@@ -1113,14 +1116,17 @@ Stacks to the banks
   0.50 um, and the M6 and M7 landings are 0.522 um tall. At that pitch a
   0.12 um strap has room for one column of cuts.
 - A stack is 11.8/7 + 8.2/7 + 8.2/7 = 4.0 ohm. A bank has 21 straps of each
-  rail under 24 M8 straps, about 520 stacks a rail, 8 mohm in parallel.
+  rail under 24 or 25 M8 straps of that rail, 516 (VDD) and 527 (VSS) stacks
+  in slice-grid-1, about 8 mohm in parallel.
 - A horizontal M6 track is cut at every strap that carries a stack, so each
-  stack row costs about ten M6 tracks across the whole bank (0.522 um of
-  landing and its spacing at the 0.064 um pitch). The 48 rows of a bank take
-  about 470 of its 2,244 M6 tracks (21%), and the ring over the south row and
+  stack row costs about eleven M6 tracks across the whole bank (0.522 um of
+  landing, the 0.072 um spacing that a wide shape needs on each side and a
+  wire width, 0.70 um at the 0.064 um pitch). The 48 rows of a bank take
+  about 530 of its 2,244 M6 tracks (24%), and the ring over the south row and
   the trunks along the spine edges use the rest. The first grid's 1.536 um
-  landings took about 660 (30%). On M7 each stack takes the track over its
-  strap, 42 of the 1,687 M7 tracks over a bank.
+  landings took about 660 (30%). On M7 a landing is a wide shape as well, so
+  each stack column blocks three to five tracks over its strap, about 130 to
+  190 of the 1,687 M7 tracks over a bank (8 to 11%).
 
 Estimate of the drop
 --------------------
@@ -1159,8 +1165,10 @@ the top's 9.45 mV. No layout of M8 and M9 meets the share, for three reasons:
   current at the middle of each pin.
 
 The share can be met only by a change outside the top grid: bumps modelled as
-pads, the full set of VSS bumps over the die, more supply pin shapes on the
-bank's M5 straps, or a new split of the 2.5% between the levels.
+pads, the full set of VSS bumps over the die and more supply pin shapes on the
+bank's M5 straps. A new split of the 2.5% between the levels cannot help,
+because the spreading and the unbumped strip alone give 29 mV on VSS, more than
+the whole 15.75 mV.
 
 Protocol model
 ==============
