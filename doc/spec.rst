@@ -799,8 +799,8 @@ bank's clock pin must lead them by the bank's own insertion delay.
   band's edge, each on the tap of the register tree that brings it closest to
   the register mean.
 - The balance is set on placement estimates at the tree stage and set again on
-  the global routes, where the chain's stages are resized until the error is
-  under 6 ps. The routed levels are checked against the targets below by the
+  the global routes, where the chain's stages are resized until the mean of the
+  errors at SS and at FF is under 6 ps (Design review, R19). The routed levels are checked against the targets below by the
   clock arrival check.
 
 .. list-table:: Clock targets, extracted parasitics
@@ -822,7 +822,7 @@ bank's clock pin must lead them by the bank's own insertion delay.
      - within 30 ps
      - within 30 ps
    * - Bank registers (pin plus insertion) against the top's mean
-     - within 25 ps
+     - within 20 ps
      - within 40 ps
    * - Bank registers as the top's views give them against flat timing
      - within 10 ps

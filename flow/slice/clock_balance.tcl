@@ -8,20 +8,40 @@ set ::clock_tree_built 1
 source $::env(L3D_CONSTRAINTS)/l3d_slice_flow.sdc
 estimate_parasitics -global_routing
 
-set insertion 0.0
+set insertion {slow 0.0 fast 0.0}
 if {$::env(L3D_BANK_INSERTION) ne "none"} {
-  set file [open $::env(L3D_BANK_INSERTION)]
-  set insertion [string trim [read $file]]
-  close $file
+  foreach corner {slow fast} {
+    set file [open [string map [list _slow. _$corner.] $::env(L3D_BANK_INSERTION)]]
+    dict set insertion $corner [string trim [read $file]]
+    close $file
+  }
+}
+
+# The error is the mean register arrival less the latest bank pin plus the bank's insertion, at SS
+# and at FF. The trunk is mostly wire and the chain mostly cells, so the two corners drift apart, and
+# the trim sets their mean to zero (Design review, R19).
+proc pin_arrival {name corner} {
+  set times [::clock_arrival::at_vertex [lindex [[lindex [get_pins $name] 0] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc corner_errors {insertion} {
+  estimate_parasitics -global_routing
+  set errors {}
+  foreach corner {slow fast} {
+    set latest 0.0
+    foreach bank {0 1 2 3 4 5 6 7} {
+      set latest [expr {max($latest, [pin_arrival u_bank$bank/clk $corner])}]
+    }
+    lappend errors [expr {[mean_clock_arrival clk $corner] - ($latest + [dict get $insertion $corner])}]
+  }
+  return $errors
 }
 
 proc balance_error {insertion} {
-  estimate_parasitics -global_routing
-  set latest 0.0
-  foreach bank {0 1 2 3 4 5 6 7} {
-    set latest [expr {max($latest, [get_property [get_pins u_bank$bank/clk] arrival_max_rise])}]
-  }
-  return [expr {[mean_clock_arrival clk slow] - ($latest + $insertion)}]
+  lassign [corner_errors $insertion] slow fast
+  puts [format "  error %+.1f ps at SS, %+.1f ps at FF" $slow $fast]
+  return [expr {($slow + $fast) / 2}]
 }
 
 # Slowest first: a stage is slowed while the registers come too early and sped up while they come
@@ -35,7 +55,7 @@ if {[llength $stages] == 0} {
 }
 
 set error [balance_error $insertion]
-puts [format "Clock balance on global route: registers %+.1f ps from the bank registers' target" $error]
+puts [format "Clock balance on global route: registers %+.1f ps from the bank registers, mean of SS and FF" $error]
 for {set round 0} {$round < 12 && abs($error) > 6.0} {incr round} {
   set slower [expr {($error < 0) != $bank_side}]
   set changed 0
