@@ -1051,10 +1051,15 @@ Power grid and IR drop
   for each rail, which are also their supply pins (21 a rail).
 - The top has M5 straps in the spine and M8 and M9 meshes over the whole die,
   with stacked vias down to every M5 strap of the banks and the spine.
-- Each rail is fed at points on M9 under the chip's bumps. We take a 50 um
-  bump pitch for each rail, with the VSS grid offset from the VDD grid by
-  25 um in x and y. Such a grid puts 70 VSS and 72 VDD bumps over the die,
-  and the IR check is fed at 9 x 6 = 54 of them per rail.
+- Each rail is fed on M9 under the chip's bumps. We take a 50 um bump pitch
+  for each rail, with the VSS grid offset from the VDD grid by 25 um in x and
+  y and the VDD grid centred on the die. Such a grid puts 70 VSS and 72 VDD
+  bumps over the die, and every one of them feeds the slice. A bump lands on
+  a pad of 20 x 20 um, which meets three or four M9 straps of its rail, so the
+  IR check feeds each bump at points on those straps, at the pad's middle and
+  9 um above and below it. The first runs fed 54 bumps a rail at one point
+  each (slice-ir-1, slice-grid-1), which left the south 88 um of the die
+  without a VSS bump and put all of a bump's current into one strap.
 - Every SRAM is counted at 3.5 mW (31.5 mW in a bank, 252 mW in the slice).
 
 The static drop limit of 2.5% per rail is split between the levels, because
@@ -1166,7 +1171,9 @@ the top's 9.45 mV. No layout of M8 and M9 meets the share, for three reasons:
 
 The share can be met only by a change outside the top grid: bumps modelled as
 pads, the full set of VSS bumps over the die and more supply pin shapes on the
-bank's M5 straps. A new split of the 2.5% between the levels cannot help,
+bank's M5 straps (Design review, R22). The first two are now the feed model
+above. The third changes the abstract that the top's grid connects to, and is
+open. A new split of the 2.5% between the levels cannot help,
 because the spreading and the unbumped strip alone give 29 mV on VSS, more than
 the whole 15.75 mV.
 
