@@ -102,3 +102,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [llength $order] flops, last [[lindex $order end 0] getName]"
   set start $end
 }
+
+# SCAN OUTPUTS
+# The RTL ties scan_out low, but a chain ends on a data flop, twelve of them with no reset, so the
+# netlists' scan_out stayed unknown after reset (netlist-checks-1). Every scan_out port, the banks'
+# chains too, passes its chain's end only while scan_en is high and is low otherwise, as in the RTL.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [port_side_net scan_en]
+set gates 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set load [scan_out_load [$bterm getName]]
+  set chain_end [$load getNet]
+  set gated [odb::dbNet_create $block "[string map {[ _ ] {}} [$bterm getName]]_gated"]
+  set gate [odb::dbInst_create $block $gate_master "[string map {[ _ ] {}} [$bterm getName]]_gate"]
+  $load disconnect
+  $load connect $gated
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  lassign [$bterm getFirstPinLocation] found x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr gates
+}
+if {$gates != 36} {
+  error "gated $gates scan_out ports, expected 36"
+}
