@@ -1168,9 +1168,25 @@ first runs on a bad input in tests/cases, which it must reject.
        edge after reset, ``ret_tag``, ``ret_status`` and ``dis_line`` known
        while valid, over 200 idle cycles and a short request sequence
      - CI, ``make signoff``
+   * - Four-state reset on the routed netlists (``make reset-netlist``), the
+       same bench in Icarus on the routed top with the eight routed banks and
+       the kit's cell models
+     - as for the RTL
+     - ``make signoff``
+   * - MBIST on the routed netlists (``make mbist-netlist``), the routed top
+       with the eight routed banks, the SRAM model and the kit's cell models
+       (our stand-ins for its scan flop and clock gate) in Verilator at zero
+       delay, from random register and memory contents
+     - the bench's ``mbist`` and ``mbist_fault`` runs pass, with the same
+       ``mbist_cycles`` as the RTL built with the same models
+     - ``make signoff``
 
-The MBIST run on the final netlists is the sign-off command's gatesim, which
-runs every bench run on the synthesized and the final netlist.
+The sign-off command's gatesim runs every bench run on the synthesized and the
+final netlist of a level, at zero delay. For the bank it places the bank's
+netlist in all eight bank instances under the top's RTL. For the top it takes
+the top's netlist with the bank's RTL, so the run of the routed top with the
+routed banks is our own (``make mbist-netlist``). ``make netlist-checks`` runs
+it with the four-state reset and the scan shift on the routed databases.
 
 RTL freeze
 ==========

@@ -193,4 +193,5 @@ slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-
 slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
 slice-route-3.rst (with the bank rebuilt, bank-signoff-3, the top's sign-off run and flat-timing-3),
 slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-eco-1.rst (the ECO stage on the routed
-top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points).
+top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points),
+netlist-checks-1.rst (MBIST, the four-state reset and the scan shift on the routed netlists).

@@ -203,6 +203,7 @@ def expected_chains(top, blocks):
             raise CheckFailed(f"{top['design']} chain {record['chain']} {record['error']}")
         length = record["flops"]
         inverted = record["inverted"]
+        crossings = {}
         for master, index, instance in record["blocks"]:
             if master not in blocks:
                 raise CheckFailed(f"chain {record['chain']} passes {instance}, a {master}, whose netlist was not given")
@@ -212,7 +213,14 @@ def expected_chains(top, blocks):
                 raise CheckFailed(f"{master} chain {index} {problem}")
             length += inner[index]["flops"]
             inverted ^= inner[index]["inverted"]
-        expected.append((record["chain"], length, inverted))
+            crossings[f"{instance}/scan_in[{index}]"] = [f"{instance}/{name}" for name in inner[index]["names"]]
+
+        # Flops in shift order, with each block's chain in its place
+        order = []
+        for name in record["names"]:
+            order += crossings.get(name, [name])
+        first, last = (order[0], order[-1]) if order else ("none", "none")
+        expected.append((record["chain"], length, inverted, first, last))
     return expected
 
 
@@ -308,7 +316,7 @@ def check(arguments):
         raise CheckFailed(f"{arguments.design} has no scan_in port")
     if arguments.chains is not None and chains != arguments.chains:
         raise CheckFailed(f"{chains} chains traced, {arguments.chains} expected")
-    longest = max(length for _, length, _ in expected)
+    longest = max(entry[1] for entry in expected)
     if longest > CHAIN_LIMIT:
         raise CheckFailed(f"a chain holds {longest} flops, over {CHAIN_LIMIT}")
 
@@ -341,17 +349,17 @@ def check(arguments):
 
     # VERDICT
     failures = []
-    for chain, length, inverted in expected:
+    for chain, length, inverted, first, last in expected:
         column = [row[chain] for row in patterns]
         good = follows(observed[chain], column, length - 1, inverted)
         polarity = "inverted" if inverted else "true"
-        print(f"chain {chain:2d}: {length:5d} flops, {polarity:8s} {'ok' if good else 'FAIL'}")
+        print(f"chain {chain:2d}: {length:5d} flops, {polarity:8s} {'ok' if good else 'FAIL'}  first {first}  last {last}")
         if not good:
             failures.append(f"chain {chain} ({length} flops): " + explain(observed[chain], patterns, chains))
     for failure in failures:
         print(failure)
     seconds = time.time() - started
-    lengths = [length for _, length, _ in expected]
+    lengths = [entry[1] for entry in expected]
     if failures:
         raise CheckFailed(f"{len(failures)} of {chains} chains of {arguments.design} do not shift as traced "
                           f"({seconds:.0f} s)")

@@ -34,7 +34,10 @@ among them, and LVS (two shorts in the channel mouths), routing, slack and elect
 signoff/pending. The top (slice-route-3) is routed with 94 router violations left in the spine after four passes
 and merged with the routed bank to GDS. Its full `signoff run` in one run (slice-signoff-1) passes 22 checks, grid, gatesim, equivalence, the bench, mutants, coverage, power, sdc, clocks and exceptions among them; it has slack, routing and levels open, electrical (826 slew misses at SS), LVS (13 shorts in the spine), IR drop (12.92% against 1.5% since the rails are fed at the specification's bump points, slice-ir-1) and drc open (the grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1, and the router's shorts two M4 rules), and its figures are recorded in runs/signoff.csv (slice-signoff-2); all misses are listed in signoff/pending with their figures. An ECO stage on the routed top (slice-eco-1) repaired it on its extraction and routed it again, but read setup -319.2 ps at global route against -228.7 ps before, so it stops there and the routed top of slice-route-3 stays the product. Flat
 timing ran on both routed levels with extracted parasitics (flat-timing-3, in runs/slice-route-3.rst): setup
--379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists.
+-379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists, and MBIST
+passes on the routed top with the eight routed banks in 10,501 cycles, as on the RTL. The four-state reset check
+fails on those netlists because 12 chains end in data flops without reset, which leaves their `scan_out` unknown
+(netlist-checks-1).
 
 signoff/pending lists each known miss with its figure. The figures below come from the runs named, which
 runs/README.rst lists; figures that rest on the typical-only SRAM timing view or the abstract SRAM model are
@@ -44,8 +47,8 @@ estimates.
 |---|---|---|---|
 | Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL) |
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL) |
-| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 | bench mbist (RTL) |
-| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL) |
+| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist (RTL), gatesim (routed bank), `scripts/mbist_netlist.sh` (routed top with routed banks, netlist-checks-1) |
+| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL and the same netlists, netlist-checks-1) |
 | Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20 (28 of 30 by the slice bench alone, which binds at a release); slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-3; slice-route-3 sign-off |
 | Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
 | Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2, bank-signoff-3 |
@@ -89,6 +92,7 @@ a long run.
 | `make slice-place`, `make slice` | The top through placement, or to GDS, from the bank's views |
 | `make slice-eco` | The ECO stage on the routed top (flow/slice/eco.tcl) into the flow variant `eco`; not the top's product, since its first run ended worse than the routed top at global route (runs/slice-eco-1.rst) |
 | `make flat-timing`, `make sram-pins`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
+| `make netlist-checks` | MBIST (`make mbist-netlist`), the four-state reset (`make reset-netlist`) and the scan shift (`make scan-netlist`) on the routed netlists, rules in flow/netlist_checks.mk, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
 | `make pictures` | The layout pictures in runs/ |
 
