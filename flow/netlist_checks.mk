@@ -2,16 +2,18 @@
 
 NETLIST_TOP ?= $(SLICE_RESULTS)/6_final.v
 NETLIST_BANK ?= $(BANK_RESULTS)/6_final.v
+NETLIST_JOBS ?= 3
 
 # MBIST ON THE ROUTED NETLISTS
 # The routed top with eight routed banks and the SRAM model, against the RTL's cycle count. The bad
 # case leaves macro 4 of every bank without a write enable, so MBIST must fail there.
 mbist-netlist: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/ci
-	! scripts/mbist_netlist.sh --work $(BUILD)/mbist_netlist_bad --test mbist --edit tests/cases/netlist_sram_no_write.sed \
+	! scripts/mbist_netlist.sh --jobs $(NETLIST_JOBS) --work $(BUILD)/mbist_netlist_bad --test mbist \
+	  --edit tests/cases/netlist_sram_no_write.sed \
 	  $(NETLIST_TOP) $(NETLIST_BANK) > $(BUILD)/ci/mbist-netlist-bad.log 2>&1
 	grep -q 'mbist on the netlist' $(BUILD)/ci/mbist-netlist-bad.log
-	scripts/mbist_netlist.sh --work $(BUILD)/mbist_netlist $(NETLIST_TOP) $(NETLIST_BANK)
+	scripts/mbist_netlist.sh --jobs $(NETLIST_JOBS) --work $(BUILD)/mbist_netlist $(NETLIST_TOP) $(NETLIST_BANK)
 
 # FOUR-STATE RESET ON THE ROUTED NETLISTS
 reset-netlist: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb

@@ -21,6 +21,10 @@ Which run, on which netlist
      - the bank's synthesized and final netlist in all eight bank instances, the top's RTL, the SRAM model
      - Verilator, cells from Liberty, every bench run from three random starts and from all ones
      - PASS 20 of 20, ``mbist_cycles`` 10,501 in all eight MBIST runs on the final netlist, 735 s
+   * - gatesim of ``l3d_slice`` (``signoff run --only gatesim -j 1``)
+     - the top's synthesized and final netlist, the bank's RTL, the SRAM model
+     - as above
+     - PASS 20 of 20, ``mbist_cycles`` 10,501 in all eight MBIST runs on the final netlist, 565 s
    * - ``scripts/mbist_netlist.sh`` (``make mbist-netlist``)
      - the top's final netlist with the bank's final netlist in all eight instances, the SRAM model
      - Verilator, the kit's cell models with stand-ins for its scan flop and clock gate, random start (seed 1)
@@ -38,7 +42,7 @@ Which run, on which netlist
      - netlists written from both 6_final databases, 36 chains
      - Icarus, the kit's cell models
      - PASS, 567 to 1,084 flops a chain, 22,479 in all, 25 s for the bank and 568 s for the top
-   * - ``scripts/reset_four_state.sh`` on the RTL (``make reset-check``)
+   * - ``scripts/reset_four_state.sh`` on the RTL (the check of ``make reset-check``)
      - the RTL
      - Icarus
      - PASS, control outputs known over 304 cycles, 25 returns, 206 s
@@ -47,7 +51,10 @@ Which run, on which netlist
      - Icarus, the kit's cell models
      - FAIL on ``scan_out`` alone, 77 s (below)
 
-Every check first met its bad input in tests/cases and rejected it:
+The rules of ``flow/netlist_checks.mk`` ran through make as well, on the same databases: ``make mbist-netlist``
+(bad case, then the check) passed in 12 min 37 s with two build jobs, and ``make reset-netlist`` rejected its bad
+case and then failed on the routed netlists as below. ``make scan-netlist`` is ``make scan-slice`` on the 6_final
+databases, the run in the table. Every check first met its bad input in tests/cases and rejected it:
 
 .. code-block:: text
 
@@ -85,8 +92,9 @@ per-macro registers over configuration packets, and only the planted macros may 
 
 The first build used the kit's models for every cell and failed from cycle 83 on, with reads of filled lines
 returning other data and ``MBIST_CTRL`` reading 5 (fail) while running, 41 errors in ``mbist``. The same netlists pass
-gatesim, so we checked the models. Four kit scan flops in Verilator, one buffer stage apart, showed that a flop takes
-the new value of a flop clocked on the same edge, even at the same depth of the clock tree:
+gatesim, so we checked the models. A probe in Verilator with one kit scan flop feeding two others, one clocked
+two buffers later and one on the same clock, showed that a flop takes the new value of a flop clocked on the same
+edge, even at the same depth of the clock tree:
 
 .. code-block:: text
 
@@ -94,8 +102,8 @@ the new value of a flop clocked on the same edge, even at the same depth of the 
    project stand-in        t2 qa=1 qb=1 qd=1     (both take the old qa)
 
 Verilator evaluates the kit's table-based flop and latch with immediate updates. The script therefore reads the
-project's stand-ins for the only two sequential cells of the netlists (``SDFHx1``, 6,603 instances, and ``ICGx1``,
-19) ahead of the kit's models, which still serve every combinational cell, and fails if the build log does not
+project's stand-ins for the only two sequential cells of the netlists (``SDFHx1`` and ``ICGx1``) ahead of the
+kit's models, which still serve every combinational cell, and fails if the build log does not
 show the kit's definitions set aside. The stand-ins also cut the generated model from 159 MB of C++ to 42 MB.
 
 .. list-table::
@@ -107,7 +115,7 @@ show the kit's definitions set aside. The stand-ins also cut the generated model
      - Build time
    * - kit models for every cell
      - 41 errors, 10,501 cycles
-     - not finished
+     - stopped
      - 578 s (netlist)
    * - stand-ins for SDFHx1 and ICGx1
      - pass, 10,501 cycles
@@ -315,20 +323,27 @@ Four-state reset on the routed netlists
 
 On the netlists, ``ret_valid`` and ``dis_valid`` are known in every judged cycle, and ``ret_tag``, ``ret_status``
 and ``dis_line`` whenever they are valid. All 25 returns arrived. ``scan_out`` is unknown in 303 of the 304 judged
-cycles:
+cycles. The script prints the first 20, and a copy of the bench with that limit lifted (not committed) gave the
+rest (bit 35 first):
 
 .. code-block:: text
 
-   UNKNOWN cycle 4 scan_out = x111x111x111x111x111x111x111x111xxxx
+   UNKNOWN cycle 4 scan_out = x111x111x111x111x111x111x111x111xxxx      idle after reset, to cycle 209
+   UNKNOWN cycle 212 scan_out = x111x111x111x111x111x111x111x1111110    configuration reads and FILLs
+   UNKNOWN cycle 306 scan_out = 011111110111111111111111011111111x11    the last 57 cycles
    reset_four_state: FAIL 303 unknown values on control outputs over 304 cycles (77 s)
 
 The RTL ties ``scan_out`` low, so the RTL run cannot show this. In the netlist each ``scan_out`` is the last flop of
 its chain, and 12 of the 36 chains end in a data flop without reset: the four top chains
 (``u_steer/bank_cmd_data[142]``, ``u_return/ret_data[250]``, ``u_steer/data_q[224]``,
-``u_steer/bank_cmd_data[329]``) and chain 3 of every bank (``rd_q[524]``). Those flops hold unknown data until
-they are written, and the sequence here never writes them. The other 24 chains end in flops with reset. Either
-fix needs a new layout run: the stitching can end each chain on a flop with reset, or each ``scan_out`` can be
-gated with ``scan_en``. The miss is listed in signoff/pending as ``reset_netlist``.
+``u_steer/bank_cmd_data[329]``) and chain 3 of every bank (``rd_q[524]``). These are unknown from reset until
+they are written. A bank's ``rd_q[524]`` becomes known when the bank is first read, and ``ret_data[250]`` with the
+first return. ``u_steer/data_q[224]`` (chain 2) copies the request data, which the bench leaves unknown on every
+request that does not use it, so it stays unknown to the end. The other 24 chains end in flops with reset.
+
+Either fix needs a new layout run: the stitching can end each chain on a flop with reset, or each ``scan_out``
+can be gated with ``scan_en``. Only the gate also covers a chain whose last flop is loaded with unknown data after
+reset, as chain 2 is here. The miss is listed in signoff/pending as ``reset_netlist``.
 
 Not checked
 -----------
