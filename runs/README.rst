@@ -205,3 +205,4 @@ slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-ec
 top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points),
 clock-arrivals-1.rst (clock arrivals of both routed levels), slice-grid-1.rst (the top grid drawn from the current,
 tried on a copy of the routed top).
+netlist-checks-1.rst (MBIST, the four-state reset and the scan shift on the routed netlists).
