@@ -197,8 +197,8 @@ signoff-slice: bank
 
 checks: bank slice
 	$(MAKE) floorplan-check reset-check
-	$(MAKE) scan-slice SCAN_BANK_ODB=$(BANK_RESULTS)/6_final.odb SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb
-	$(MAKE) flat-timing sram-pins slvt-share
+	$(MAKE) netlist-checks
+	$(MAKE) flat-timing sram-pins slvt-share clock-arrivals
 
 signoff: signoff-bank signoff-slice checks
 
@@ -228,4 +228,5 @@ FORCE:
 
 # OWN CHECKS IN FILES OF THEIR OWN
 include flow/clock_arrivals.mk
+include flow/netlist_checks.mk
 include flow/views.mk

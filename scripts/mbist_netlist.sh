@@ -62,7 +62,7 @@ fi
 # CELL MODELS
 # The kit's models, read where they lie, serve every combinational cell. Verilator evaluates the kit's
 # table-based flop and latch with immediate updates, so a flop could take the new value of another flop
-# clocked on the same edge. The two sequential cells of the netlists (SDFHx1, ICGx1) therefore use the
+# clocked on the same edge. The sequential cells of the netlists (SDFH in every size, ICGx1) therefore use the
 # project's stand-ins, which are read first and take precedence over the kit's definitions.
 stand_ins=(tests/cases/sdfh_model.sv tests/cases/icg_model.sv)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -95,7 +95,7 @@ build() {
 
 build rtl "${rtl_files[@]}"
 build netlist rtl/l3d_pkg.sv "$work/sim_l3d_slice.v" "$work/sim_l3d_bank.v"
-for cell in SDFHx1_ASAP7_75t_R ICGx1_ASAP7_75t_R; do
+for cell in SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R ICGx1_ASAP7_75t_R; do
   grep -qE "MODDUP: [^ ]*/asap7sc7p5t_SEQ_[^ ]*: Duplicate declaration of module: '$cell'" "$work/netlist.build.log" \
     || fail "the stand-in of $cell did not replace the kit's model, see $work/netlist.build.log"
 done
