@@ -804,12 +804,13 @@ Floorplan
       +---------+---------+---------+---------+
       | u_bank0 | u_bank1 | u_bank2 | u_bank3 |  R0, ports on the south edge
       +---------+---------+---------+---------+
-      | spine: steering, return merge, history, list, scrub, MBIST,
-      | configuration, ring stages at the west and east ends
+  ring| north band: port registers, steering, return register |ring
+   in | middle band: repeaters and return merge at each column |out
+      | south band: maintenance, configuration, MBIST          |
       +---------+---------+---------+---------+
       | u_bank4 | u_bank5 | u_bank6 | u_bank7 |  MX, ports on the north edge
       +---------+---------+---------+---------+
-              ring over the south row on M6, scan pins on the south edge
+              scan pins on the south edge
 
 Column k holds ``u_bank<k>`` and ``u_bank<k+4>``. One bank abstract serves all
 eight placements.
@@ -911,19 +912,63 @@ Die
   M2, M4 and M6, with a third of M2 and M4 left to the cells, they need about
   85 um.
 - The 1,075 north pins (536 request, 524 return, 13 disable, clock and reset)
-  take 138 um of the north edge on M7 at one pin every second 0.064 um track,
-  centred over ``u_bank1`` and ``u_bank2``.
+  take 206.4 um of the north edge on M7 at one pin every third 0.064 um track,
+  centred on the die from over ``u_bank1`` to over ``u_bank2``.
 - The ring pins are on M6 on the west (``ring_in``) and east (``ring_out``)
-  edges, bit i of both at the same height, each side 37 um long at one pin
-  every second track.
+  edges, bit i of both at the same height, so that slices abut. Each side is
+  55.3 um long at one pin every third track, centred on the spine's height, and
+  the two stages stand in fences at the spine's ends beside them.
+
+Spine
+-----
+
+The units are placed along the spine by data flow. Global placement fences
+them into three bands, found by their instance paths, and the fences are lifted
+before detailed placement (flow/slice/spine.tcl).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Band
+     - Height
+     - Holds
+   * - North
+     - 30 um under the north pins
+     - ``req_q``, ``steer_q``, ``ret_q`` and the rest of ``u_steer`` and
+       ``u_return``, the port buffers, left free to follow the north pins
+   * - Middle
+     - 25.4 um, one fence for each column
+     - the column's broadcast repeaters and its return merge
+       (``u_return/g_column[k]``)
+   * - South
+     - 30 um, one fence under columns 1 and 2
+     - ``u_maint``, ``u_config`` and ``u_mbist``
+
+- Every net that reaches the inputs of two or more banks (``cmd_*`` but
+  ``cmd_valid``, ``mnt_op``, ``mnt_set``, the ``bist_*`` inputs, the banks'
+  ``rst`` and ``scan_en``, 571 nets) gets one buffer at each column, which
+  drives only the two bank pins there and is placed between them. The
+  steering register's trunk then ends at four buffers, and no wire of the
+  broadcast runs from one column into the next unbuffered.
+- The return needs no repeaters of its own. The merge gates of a column
+  stand between its two banks' pins and drive the trunk one column pitch
+  (118.4 um) to the next column or to ``ret_q``.
+- The maintenance unit, configuration and MBIST exchange narrow buses with
+  every bank and the configuration bus with steering, so they sit below the
+  two middle columns, away from the north pins, where the request and return
+  wires come down.
 
 Layers
 ------
 
 Banks route M1 to M5 and the top M1 to M7. M8 and M9 carry power. North wires
-cross the north row on M7, the ring crosses the south row on M6, and the
-broadcast and return trunks use the spine and M6 over the bank edges next to
-it.
+cross the north row on M7, and the broadcast and return trunks use the spine
+and M6 over the bank edges next to it. The ring runs along the spine on M6
+between its stages, level with its pins. Over the south row its pins had to
+leave the die edge on M6 alone, where the M5 to M8 supply stacks block part of
+the tracks, and every overflow of the top's global route lay there (run
+slice-place-4).
 
 Timing budgets
 ==============
@@ -944,9 +989,9 @@ reference that the balanced top tree uses.
    * - ``ring_in`` to the first stage, second stage to ``ring_out``
      - input and output delay 500 ps
    * - First ring stage to second
-     - one cycle for about 460 um of M6 without repeaters, because no top cell
-       sits over the banks or in the plain channels (5.5 kohm and 81 fF by the
-       kit's layer values, about 0.2 ns)
+     - one cycle for about 460 um of M6 along the spine (5.5 kohm and 81 fF
+       by the kit's layer values, about 0.2 ns unbuffered). Repeaters, where
+       the resizer adds them, stand in the spine rows under the wire
    * - Broadcast, ``steer_q`` to the bank input pins
      - 500 ps including 95 ps clock to output at SS, up to 230 um from the
        centre of the spine, of which the buffered wire needs about 300 ps

@@ -64,11 +64,15 @@ place_pin_row $north_pins M7 north $north_start $north_tracks
 
 # RING
 # ring_in[i] on the west edge and ring_out[i] on the east edge share one height,
-# so that slices abut. The bus sits over the south row just below the spine.
+# so that slices abut. The pins are centred on the spine, level with the stage
+# registers at its two ends.
 set ring_tracks 3
 set m6_pitch [[$tech findLayer M6] getPitch]
 set ring_span [expr { 288 * $ring_tracks * $m6_pitch }]
-set ring_start [expr { $spine_bottom - $ring_span }]
+if { $ring_span > $spine_top - $spine_bottom } {
+  error "ring pins span [expr { $ring_span / $dbu }] um, taller than the spine"
+}
+set ring_start [expr { ($spine_bottom + $spine_top - $ring_span) / 2 }]
 place_pin_row [bus ring_in 288] M6 west $ring_start $ring_tracks
 place_pin_row [bus ring_out 288] M6 east $ring_start $ring_tracks
 
