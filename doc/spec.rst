@@ -942,7 +942,7 @@ before detailed placement (flow/slice/spine.tcl).
      - the column's broadcast repeaters and its return merge
        (``u_return/g_column[k]``)
    * - South
-     - 30 um, one fence under columns 1 and 2
+     - 30 um, one fence along the spine
      - ``u_maint``, ``u_config`` and ``u_mbist``
 
 - Every net that reaches the inputs of two or more banks (``cmd_*`` but
@@ -955,9 +955,11 @@ before detailed placement (flow/slice/spine.tcl).
   stand between its two banks' pins and drive the trunk one column pitch
   (118.4 um) to the next column or to ``ret_q``.
 - The maintenance unit, configuration and MBIST exchange narrow buses with
-  every bank and the configuration bus with steering, so they sit below the
-  two middle columns, away from the north pins, where the request and return
-  wires come down.
+  every bank and the configuration bus with steering. They sit in the south
+  band, away from the north pins, where the request and return wires come
+  down. The band runs the length of the spine because the placer's repair
+  about doubles their area, and a fence under the middle two columns alone
+  ended near 90% full.
 
 Layers
 ------

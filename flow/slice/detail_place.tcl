@@ -11,11 +11,3 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
-
-# The column repeaters were kept through the buffer removal at the start of
-# global placement. From here on the resizer may size them like any other cell.
-foreach inst [$block getInsts] {
-  if { [string match broadcast_column* [$inst getName]] } {
-    $inst setDoNotTouch 0
-  }
-}

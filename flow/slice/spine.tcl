@@ -70,12 +70,37 @@ foreach {net columns} $broadcasts {
     }
     $inst rename $name
     [[$inst findITerm Y] getNet] rename $name
-    $inst setDoNotTouch 1
     dict lappend repeaters $column $inst
     incr count
   }
 }
 puts "Broadcast: [expr { [llength $broadcasts] / 2 }] nets, $count column repeaters ($repeater_cell)"
+
+# The flow removes every buffer again before global placement. A dont_touch
+# on the repeaters stopped the placer's own repair (RSZ-3006), so that call
+# is narrowed to the other buffers instead.
+if { [info commands l3d_stock_remove_buffers] eq "" } {
+  rename remove_buffers l3d_stock_remove_buffers
+  proc remove_buffers { args } {
+    if { [llength $args] > 0 } {
+      uplevel 1 [list l3d_stock_remove_buffers {*}$args]
+      return
+    }
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+      if { $cell ne "NULL" && [$cell is_buffer] && ![string match broadcast_column* [$inst getName]] } {
+        lappend buffers [sta::find_instance [$inst getName]]
+      }
+    }
+    # An empty list would remove every buffer, the repeaters included.
+    if { [llength $buffers] > 0 } {
+      rsz::remove_buffers_cmd $buffers
+    } else {
+      puts "remove_buffers: no buffers besides the column repeaters"
+    }
+  }
+}
 
 # REGIONS
 # Each region is a fence for global placement only, and detail_place.tcl
@@ -133,8 +158,7 @@ for { set column 0 } { $column < 4 } { incr column } {
 }
 
 # The maintenance unit, configuration and MBIST talk to every bank over narrow
-# buses and to steering over the configuration bus, so they sit below the
-# middle two columns.
-set x1 [lindex [dict get $bank_origins 1] 0]
-set x2 [expr { [lindex [dict get $bank_origins 2] 0] + $bank_width }]
-fence control [list $x1 $spine_bottom $x2 $band_low] $control
+# buses and to steering over the configuration bus. They get the whole south
+# band, because the placer's own repair about doubles their area, and a fence
+# under the middle two columns alone ended near 90% full (run slice-place-4).
+fence control [list $west_limit $spine_bottom $east_limit $band_low] $control

@@ -3,6 +3,54 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# NETS ACROSS THE SPINE
+# Signal nets whose pins lie on both sides of a cut through the spine, at the
+# channels and at the middle of each column, before any routing.
+source [file join [file dirname [info script]] geometry.tcl]
+set cuts {}
+for { set column 0 } { $column < 4 } { incr column } {
+  set x [lindex [dict get $bank_origins $column] 0]
+  lappend cuts [expr { $x + $bank_width / 2 }]
+  if { $column > 0 } {
+    lappend cuts [expr { $x - ($column_pitch - $bank_width) / 2 }]
+  }
+}
+set cuts [lsort -integer $cuts]
+set crossings [lrepeat [llength $cuts] 0]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set low {}
+  set high {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set low [expr { $low eq "" ? $x : min($low, $x) }]
+    set high [expr { $high eq "" ? $x : max($high, $x) }]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set low [expr { $low eq "" ? $x : min($low, $x) }]
+    set high [expr { $high eq "" ? $x : max($high, $x) }]
+  }
+  if { $low eq "" } {
+    continue
+  }
+  set index 0
+  foreach cut $cuts {
+    if { $low < $cut && $high > $cut } {
+      lset crossings $index [expr { [lindex $crossings $index] + 1 }]
+    }
+    incr index
+  }
+}
+puts "Nets across the spine:"
+foreach cut $cuts count $crossings {
+  puts [format "  x = %6.1f um  %5d" [expr { $cut / double($dbu) }] $count]
+}
+
 # ROUTE
 # The flow's layers and adjustment, but no clock tree: clk is routed as one
 # net, which is enough to judge the spine's congestion.
@@ -16,7 +64,6 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
 # holds it (the spine by column, and the first 15 um inside the west and east
 # edges apart from the rest of the bank rows), and against the nets named in it
 # with their bit indices dropped.
-source [file join [file dirname [info script]] geometry.tcl]
 set end_width [expr { 15 * $dbu }]
 set places [dict create]
 set sources [dict create]
