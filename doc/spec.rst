@@ -804,9 +804,9 @@ Floorplan
       +---------+---------+---------+---------+
       | u_bank0 | u_bank1 | u_bank2 | u_bank3 |  R0, ports on the south edge
       +---------+---------+---------+---------+
-  ring| north band: port registers, steering, return register |ring
-   in | middle band: repeaters and return merge at each column |out
-      | south band: maintenance, configuration, MBIST          |
+  ring| spine: north port registers, steering| ring
+   in | a repeater and merge at each column  | out
+      | control units, ring stages at ends   |
       +---------+---------+---------+---------+
       | u_bank4 | u_bank5 | u_bank6 | u_bank7 |  MX, ports on the north edge
       +---------+---------+---------+---------+
@@ -922,44 +922,21 @@ Die
 Spine
 -----
 
-The units are placed along the spine by data flow. Global placement fences
-them into three bands, found by their instance paths, and the fences are lifted
-before detailed placement (flow/slice/spine.tcl).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 28 50
-
-   * - Band
-     - Height
-     - Holds
-   * - North
-     - 30 um under the north pins
-     - ``req_q``, ``steer_q``, ``ret_q`` and the rest of ``u_steer`` and
-       ``u_return``, the port buffers, left free to follow the north pins
-   * - Middle
-     - 25.4 um, one fence for each column
-     - the column's broadcast repeaters and its return merge
-       (``u_return/g_column[k]``)
-   * - South
-     - 30 um, one fence along the spine
-     - ``u_maint``, ``u_config`` and ``u_mbist``
-
 - Every net that reaches the inputs of two or more banks (``cmd_*`` but
   ``cmd_valid``, ``mnt_op``, ``mnt_set``, the ``bist_*`` inputs, the banks'
   ``rst`` and ``scan_en``, 571 nets) gets one buffer at each column, which
-  drives only the two bank pins there and is placed between them. The
-  steering register's trunk then ends at four buffers, and no wire of the
-  broadcast runs from one column into the next unbuffered.
-- The return needs no repeaters of its own. The merge gates of a column
-  stand between its two banks' pins and drive the trunk one column pitch
-  (118.4 um) to the next column or to ``ret_q``.
-- The maintenance unit, configuration and MBIST exchange narrow buses with
-  every bank and the configuration bus with steering. They sit in the south
-  band, away from the north pins, where the request and return wires come
-  down. The band runs the length of the spine because the placer's repair
-  about doubles their area, and a fence under the middle two columns alone
-  ended near 90% full.
+  drives only the two bank pins there (flow/slice/spine.tcl). The placer puts
+  it between them, so the steering register's trunk ends at four buffers and no
+  wire of the broadcast runs from one column into the next unbuffered.
+- The return needs no repeaters of its own. Each column's merge is a module of
+  its own (``u_return/g_column[k]``) whose gates take the two banks' pins of
+  that column, so they stand at the column and drive the trunk one column
+  pitch (118.4 um) to the next column or to ``ret_q``.
+- The other units are placed by their connections. Fences for the return
+  merge and repeaters in a middle band and for the maintenance unit,
+  configuration and MBIST in a south band made global placement diverge after
+  50 minutes (run slice-place-4), so only the two ring stages keep fences, at
+  the spine's ends.
 
 Layers
 ------

@@ -1,18 +1,15 @@
 Top placement by data flow
 ==========================
 
-slice-place-4 places the top from the synthesized netlist of slice-route-3 (same RTL, same bank views of
-bank-route-2) with three changes, and judges it by a trial global route of the placed database without a clock
-tree (flow/slice/trial_route.tcl, 20 congestion iterations, M2 to M7 at the flow's 0.25 adjustment). The same trial
-route was run on the placed database of slice-route-3 for the figures before. Both ran on the machine's own
-OpenROAD with 3 and 4 threads.
+slice-place-4 works from the synthesized netlist of slice-route-3 (same RTL, same bank views of bank-route-2) and
+judges each change by a trial global route of a placed database without a clock tree (flow/slice/trial_route.tcl:
+20 congestion iterations, M2 to M7 at the flow's 0.25 adjustment, clk routed as one net). The same trial route of
+the placed database of slice-route-3 gives the figures before. The changes:
 
 - The ring pins sit level with the spine, centred on its height, instead of over the south row just below it.
-- Every net that reaches the inputs of two or more banks gets one buffer at each bank column, placed between the
-  column's two bank pins (571 nets, 2,284 buffers).
-- Global placement fences each column's repeaters and return merge into a middle band of the spine at their column,
-  and the maintenance unit, configuration and MBIST into a south band. The north band is left to the port
-  registers and steering under the north pins.
+- Every net that reaches the inputs of two or more banks gets one buffer at each bank column, which drives only
+  the column's two bank pins (571 nets, 2,284 buffers, flow/slice/spine.tcl before global placement).
+- Fences for the units along the spine were tried and dropped, because global placement diverged with them.
 
 Where the overflow was
 ----------------------
@@ -40,3 +37,50 @@ east edge beside the south row. The trial route of its placed database ends the 
 Beside the south row a ring pin can only leave the die edge on M6 and M7, since the bank blocks M1 to M5 under it,
 and the supply stacks from M5 to M8 take part of the M6 tracks there. 288 pins at one every third M6 track need
 all of what is left. In the spine the same pins have every layer from M2 up.
+
+Ring pins level with the spine
+------------------------------
+
+The pins were moved on the placed database of slice-route-3 by the new pin script alone, and the trial route was
+run again. Nothing else changed, and every overflow is gone:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             1806344        549236           30.41%             0 /  0 /  0
+   M5             1324704        536659           40.51%             0 /  0 /  0
+   M6             2027885        221383           10.92%             0 /  0 /  0
+   M7             3246016        285673            8.80%             0 /  0 /  0
+   Total         11245125       2577001           22.92%             0 /  0 /  0
+   Congestion markers: 1
+     spine, column 1                  1
+
+The report file still marks one gcell (capacity 18, usage 19) at x = 180.7 um, y = 226.3 um, in the spine under the
+north pins, which the final count does not hold. The wires to the ring stages are now short, since the stages sit
+in their fences at the spine's ends, level with the pins.
+
+Fences along the spine
+----------------------
+
+The first form fenced each column's repeaters and return merge into a middle band of the spine (25.4 um high, at
+their column), and the maintenance unit, configuration and MBIST into a south band under the two middle columns
+(226 x 30.2 um). The placer's own timing repair about doubled the control units' area inside their fence, and its
+target density there rose to 0.90:
+
+.. code-block:: text
+
+   [INFO GPL-0059] Movable instances area:       6129.572 um^2 (+0.31%)
+   [INFO GPL-0063] New Target Density:             0.8954
+
+With that fence widened to the whole south band, the routability loop ran 41 rounds (the stock top takes about ten)
+and then stopped:
+
+.. code-block:: text
+
+   [INFO GPL-1012] Total routability artificial inflation: 6390.77 (+144.80%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length
+   Elapsed time: 50:11.93
+
+So the committed flow keeps only the ring fences and places the other units, the column repeaters among them, by
+their connections. The column repeaters have two bank pins and one trunk pin each, so their own wires pull them to
+their column.

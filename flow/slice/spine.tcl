@@ -7,14 +7,8 @@ if { $::env(GPL_TIMING_DRIVEN) } {
   remove_buffers
 }
 
-# SPINE BANDS
-# The middle band holds the column repeaters and the return merge, the south
-# band the maintenance and configuration units, and the north band, left free,
-# the port registers and steering under the north pins.
-set spine_height [expr { $spine_top - $spine_bottom }]
-set band_low [snap_up [expr { $spine_bottom + 0.35 * $spine_height }] $y_grid]
-set band_high [snap_up [expr { $spine_top - 0.35 * $spine_height }] $y_grid]
-set band_middle [expr { ($band_low + $band_high) / 2 }]
+# The repeaters start at mid-height of the spine, between the two rows.
+set spine_middle [snap_up [expr { ($spine_bottom + $spine_top) / 2 }] $y_grid]
 
 # BROADCAST REPEATERS
 # A net that reaches the inputs of two or more banks gets one buffer at each
@@ -63,7 +57,7 @@ foreach {net columns} $broadcasts {
     # The command adds a count to the names that it is given, so the buffer and
     # its net are named afterwards.
     set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $pins -buffer_name $name \
-      -location [list [expr { $x / $dbu }] [expr { $band_middle / double($dbu) }]]]
+      -location [list [expr { $x / $dbu }] [expr { $spine_middle / double($dbu) }]]]
     set inst [sta::sta_to_db_inst $buffer]
     if { $inst eq "NULL" } {
       error "repeater $name for $net_name was not inserted"
@@ -101,64 +95,3 @@ if { [info commands l3d_stock_remove_buffers] eq "" } {
     }
   }
 }
-
-# REGIONS
-# Each region is a fence for global placement only, and detail_place.tcl
-# removes them. The ring fences at the spine's ends, made with the macros, are
-# kept clear of the column bands.
-set west_limit [[$block getCoreArea] xMin]
-set east_limit [[$block getCoreArea] xMax]
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    if { [$region getName] eq "ring_west" } {
-      set west_limit [expr { max($west_limit, [$box xMax]) }]
-    } elseif { [$region getName] eq "ring_east" } {
-      set east_limit [expr { min($east_limit, [$box xMin]) }]
-    }
-  }
-}
-
-proc fence { name box instances } {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  set area 0
-  foreach inst $instances {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
-  }
-  lassign $box x1 y1 x2 y2
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "Region %-14s %5d cells, %7.1f um2 in %5.1f x %4.1f um (%4.1f%%)" $name [llength $instances] \
-    [expr { $area / $dbu / $dbu }] [expr { ($x2 - $x1) / double($dbu) }] [expr { ($y2 - $y1) / double($dbu) }] \
-    [expr { 100.0 * $area / (double($x2 - $x1) * ($y2 - $y1)) }]]
-}
-
-# Return merge of column k, by its instance path.
-set merges [dict create]
-set control {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp {^u_return/g_column\\?\[(\d)\\?\]\.u_column/} $name -> column] } {
-    dict lappend merges $column $inst
-  } elseif { [regexp {^(u_maint|u_config|u_mbist)/} $name] } {
-    lappend control $inst
-  }
-}
-
-for { set column 0 } { $column < 4 } { incr column } {
-  lassign [dict get $bank_origins $column] x
-  set x1 [expr { max($x, $west_limit) }]
-  set x2 [expr { min($x + $bank_width, $east_limit) }]
-  set members [concat [dict get $repeaters $column] [dict get $merges $column]]
-  fence "column$column" [list $x1 $band_low $x2 $band_high] $members
-}
-
-# The maintenance unit, configuration and MBIST talk to every bank over narrow
-# buses and to steering over the configuration bus. They get the whole south
-# band, because the placer's own repair about doubles their area, and a fence
-# under the middle two columns alone ended near 90% full (run slice-place-4).
-fence control [list $west_limit $spine_bottom $east_limit $band_low] $control
