@@ -187,10 +187,20 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 43 after 20 iterations
      - not routed
      - 176,181
+   * - slice-place-4
+     - l3d_slice
+     - trial global route of placed databases, no clock tree
+     - not measured
+     - not measured
+     - not judged
+     - 39 before (placement of slice-route-3), 0 with the ring pins level with the spine
+     - not routed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
 slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
 slice-route-3.rst (with the bank rebuilt, bank-signoff-3, the top's sign-off run and flat-timing-3),
 slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-eco-1.rst (the ECO stage on the routed
-top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points).
+top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points),
+slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial global routes).

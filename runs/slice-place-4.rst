@@ -56,8 +56,17 @@ run again. Nothing else changed, and every overflow is gone:
      spine, column 1                  1
 
 The report file still marks one gcell (capacity 18, usage 19) at x = 180.7 um, y = 226.3 um, in the spine under the
-north pins, which the final count does not hold. The wires to the ring stages are now short, since the stages sit
-in their fences at the spine's ends, level with the pins.
+north pins, which the final count does not hold.
+
+The wires to the ring stages are now short, since the stages sit in their fences at the spine's ends, level with
+the pins. On the same cells, with placement parasitics and ideal clocks at SS (so before any hold delay cell), the
+worst ring input gains 57 ps, although the input buffers still stand where the old pins put them:
+
+.. code-block:: text
+
+   pins                      worst ring input    port wire            slack
+   over the south row        ring_in[71]         20.0 fF, 93.2 ps     226.2 ps
+   level with the spine      ring_in[217]         6.5 fF, 26.8 ps     282.9 ps
 
 Fences along the spine
 ----------------------
