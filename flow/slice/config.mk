@@ -94,8 +94,8 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -verbose 1 -drc_report_iter_step
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
-# Column repeaters for the broadcast and fences that spread the units along the
-# spine by data flow, for global placement only (detail_place.tcl lifts them).
+# A repeater at each bank column for every broadcast net, inserted before
+# global placement.
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_DIR)/spine.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_DIR)/detail_place.tcl
