@@ -93,3 +93,47 @@ and then stopped:
 So the committed flow keeps only the ring fences and places the other units, the column repeaters among them, by
 their connections. The column repeaters have two bank pins and one trunk pin each, so their own wires pull them to
 their column.
+
+Column repeaters
+----------------
+
+The top was placed again from its synthesized netlist with the pins level with the spine and the column repeaters,
+on three threads. Global placement had not finished when this record was written, and the run was stopped: its
+routability loop had run 20 rounds in 26 minutes, with the weighted congestion estimate between 1.019 and 1.024 over
+the last four, where the placement of slice-route-3 stopped after ten rounds at 1.088 in 12.6 minutes. So no placed
+database with the repeaters was routed or timed, and whether they hold the broadcast's slew, and what they cost in
+placement time, is open.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (trial global route, no clock tree)
+     - Placement of slice-route-3
+     - Same cells, ring pins level with the spine
+   * - Total overflow after 20 iterations
+     - 39 (M6 20, M3 8, M7 6, M5 5)
+     - 0
+   * - Congestion markers in the report
+     - 36, all at the ring pins beside the south row
+     - 1, in the spine under the north pins
+   * - Total wirelength
+     - 1,607,818 um
+     - 1,557,952 um
+   * - Worst ring input at placement (SS, ideal clocks)
+     - 226.2 ps
+     - 282.9 ps
+   * - Nets across the spine at x = 233.7 um (middle)
+     - 1,986
+     - 1,986
+
+Not done
+--------
+
+- The full placement with the column repeaters, its trial route and its timing (above).
+- Clock tree, the flow's global route and detailed route. The trial route shows no overflow, but the router's 94
+  violations of slice-route-3 lay in the spine between x = 120 and 320 um, where global routing is not congested,
+  and only a detailed route can tell whether they remain.
+- Timing of the ring inputs after the tree and hold repair, where slice-route-3 lost 302 ps to an HB4 delay cell.
