@@ -925,9 +925,11 @@ Spine
 - Every net that reaches the inputs of two or more banks (``cmd_*`` but
   ``cmd_valid``, ``mnt_op``, ``mnt_set``, the ``bist_*`` inputs, the banks'
   ``rst`` and ``scan_en``, 571 nets) gets one buffer at each column, which
-  drives only the two bank pins there (flow/slice/spine.tcl). The placer puts
-  it between them, so the steering register's trunk ends at four buffers and no
-  wire of the broadcast runs from one column into the next unbuffered.
+  drives only the two bank pins there (flow/slice/spine.tcl). It is inserted at
+  mid-height of the spine between them, before global placement. The steering
+  register's trunk then ends at four buffers, and no wire of the broadcast runs
+  from one column into the next unbuffered. A placement with these repeaters
+  has not yet finished (run slice-place-4).
 - The return needs no repeaters of its own. Each column's merge is a module of
   its own (``u_return/g_column[k]``) whose gates take the two banks' pins of
   that column, so they stand at the column and drive the trunk one column
