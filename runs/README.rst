@@ -195,6 +195,14 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - not judged
      - not routed again
      - none beyond a stock block's in two windows of supply shapes
+   * - slice-place-4
+     - l3d_slice
+     - trial global route of placed databases, no clock tree
+     - not measured
+     - not measured
+     - not judged
+     - 39 before (placement of slice-route-3), 0 with the ring pins level with the spine
+     - not routed
      - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
@@ -206,3 +214,4 @@ top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 wi
 clock-arrivals-1.rst (clock arrivals of both routed levels), slice-grid-1.rst (the top grid drawn from the current,
 tried on a copy of the routed top).
 netlist-checks-1.rst (MBIST, the four-state reset and the scan shift on the routed netlists).
+slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial global routes).
