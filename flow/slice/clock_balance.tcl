@@ -6,6 +6,7 @@
 # the routes stay valid.
 set ::clock_tree_built 1
 source $::env(L3D_CONSTRAINTS)/l3d_slice_flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 set insertion {slow 0.0 fast 0.0}
@@ -21,7 +22,11 @@ if {$::env(L3D_BANK_INSERTION) ne "none"} {
 # and at FF. The trunk is mostly wire and the chain mostly cells, so the two corners drift apart, and
 # the trim sets their mean to zero (Design review, R19).
 proc pin_arrival {name corner} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[lindex [get_pins $name] 0] vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    error "no clock arrival at $name for corner $corner: $times"
+  }
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
