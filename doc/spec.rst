@@ -799,8 +799,9 @@ bank's clock pin must lead them by the bank's own insertion delay.
   band's edge, each on the tap of the register tree that brings it closest to
   the register mean.
 - The balance is set on placement estimates at the tree stage and set again on
-  the global routes, where the chain's stages are resized until the mean of the
-  errors at SS and at FF is under 6 ps (Design review, R19). The routed levels are checked against the targets below by the
+  the global routes, where the chain's first stage or the bank trunk's root is
+  resized, a step at a time, until the mean of the errors at SS and at FF is
+  under 6 ps (Design review, R19). The routed levels are checked against the targets below by the
   clock arrival check.
 
 .. list-table:: Clock targets, extracted parasitics

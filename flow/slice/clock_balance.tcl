@@ -49,42 +49,44 @@ proc balance_error {insertion} {
   return [expr {($slow + $fast) / 2}]
 }
 
-# Slowest first: a stage is slowed while the registers come too early and sped up while they come
-# too late.
+# TRIM
+# Each round tries one step of size on the chain's first stage and, the other way, on the bank trunk's
+# root, and keeps whichever brings the error closer to zero. A bigger chain buffer was not always faster:
+# on the first top built with this trim it loaded its driver more and the error grew.
 set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set stages [lsort -dictionary [get_cells -quiet clock_delay_buffer_*]]
-set bank_side 0
-if {[llength $stages] == 0} {
-  set stages [get_cells bank_clock_root]
-  set bank_side 1
+set cells [concat [lrange [lsort -dictionary [get_cells -quiet clock_delay_buffer_*]] 0 0] [get_cells bank_clock_root]]
+
+proc size_index {cell sizes} {
+  return [lsearch -exact $sizes [get_property [get_lib_cells -of_objects $cell] name]]
 }
 
 set error [balance_error $insertion]
 puts [format "Clock balance on global route: registers %+.1f ps from the bank registers, mean of SS and FF" $error]
-for {set round 0} {$round < 12 && abs($error) > 6.0} {incr round} {
-  set slower [expr {($error < 0) != $bank_side}]
-  set changed 0
-  foreach stage $stages {
-    set index [lsearch -exact $sizes [get_property [get_lib_cells -of_objects $stage] name]]
-    set next [expr {$slower ? $index - 1 : $index + 1}]
-    if {$index >= 0 && $next >= 0 && $next < [llength $sizes]} {
-      replace_cell $stage [lindex $sizes $next]
-      set changed 1
-      break
+for {set round 0} {$round < 8 && abs($error) > 6.0} {incr round} {
+  set best ""
+  foreach cell $cells {
+    set index [size_index $cell $sizes]
+    foreach step {-1 1} {
+      set next [expr {$index + $step}]
+      if {$index < 0 || $next < 0 || $next >= [llength $sizes]} {
+        continue
+      }
+      replace_cell $cell [lindex $sizes $next]
+      set trial [balance_error $insertion]
+      replace_cell $cell [lindex $sizes $index]
+      if {abs($trial) < abs($error) && ($best eq "" || abs($trial) < abs([lindex $best 2]))} {
+        set best [list $cell $next $trial]
+      }
     }
   }
-  if {!$changed} {
+  if {$best eq ""} {
     break
   }
-  set previous $error
-  set error [balance_error $insertion]
-  puts [format "  %s resized: %+.1f ps" [get_full_name $stage] $error]
-  if {abs($error) > abs($previous)} {
-    replace_cell $stage [lindex $sizes $index]
-    set error [balance_error $insertion]
-    break
-  }
+  lassign $best cell next error
+  replace_cell $cell [lindex $sizes $next]
+  puts [format "  %s to %s: %+.1f ps" [get_full_name $cell] [lindex $sizes $next] $error]
 }
+set error [balance_error $insertion]
 puts [format "Clock balance after trim: %+.1f ps" $error]
 foreach bank {0 1 2 3 4 5 6 7} {
   set pin [get_pins u_bank$bank/clk]
