@@ -49,3 +49,10 @@ are unchanged in kind.
 
 Not done here: a scripted ECO on the routed bank (Vt swaps on the ``cmd_valid`` tree, which need no routing),
 and the pin tracks beside the straps, which change the abstract.
+
+A threshold-swap ECO was tried on this bank's routed database, as a hook ahead of the flow's final report:
+the bank's own extraction read at both corners, then ``repair_timing -setup -setup_margin 25 -sequence vt_swap``,
+which changes no footprint and so no wire. On that extraction the flow's constraints read setup -115.3 ps
+(371 endpoints) and hold -7.7 ps. The first swap crashed the tool (signal 11 in
+``grt::GlobalRouter::addDirtyNet``, called from ``odb::dbInst::swapMaster`` through the global router's
+database callback, with no global route loaded in the session). No swap was made, and the hook was not kept.
