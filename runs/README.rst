@@ -195,6 +195,7 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - not judged
      - not routed again
      - none beyond a stock block's in two windows of supply shapes
+     - 176,181
    * - slice-place-4
      - l3d_slice
      - trial global route of placed databases, no clock tree
@@ -204,6 +205,24 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 39 before (placement of slice-route-3), 0 with the ring pins level with the spine
      - not routed
      - 176,181
+   * - slice-clock-1
+     - l3d_slice, l3d_bank
+     - clock tree trials on the placed databases of slice-route-3 and bank-route-2
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 176,181
+   * - bank-route-3
+     - l3d_bank
+     - GDS, with its sign-off run (bank-signoff-4, and bank-signoff-5 recorded)
+     - -94.3 (extracted, func); -41.4 (mbist)
+     - -16.3 (extracted)
+     - -7.7 (FF, 7 endpoints)
+     - 301 after ten iterations
+     - 26 router violations, LVS 2 shorts
+     - 15,513
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -213,5 +232,6 @@ slice-signoff-1.rst (the top's full sign-off in one run, with its DRC), slice-ec
 top, not adopted), slice-signoff-2.rst (the recorded full run, and slice-ir-1 with the specification's feed points),
 clock-arrivals-1.rst (clock arrivals of both routed levels), slice-grid-1.rst (the top grid drawn from the current,
 tried on a copy of the routed top).
-netlist-checks-1.rst (MBIST, the four-state reset and the scan shift on the routed netlists).
-slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial global routes).
+netlist-checks-1.rst (MBIST, the four-state reset and the scan shift on the routed netlists),
+slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial global routes), slice-clock-1.rst
+(the clock structure tried on placed databases), bank-route-3.rst (with bank-signoff-4 and 5).
