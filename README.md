@@ -27,17 +27,27 @@ row, where the north pins come down to the spine.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze). Both levels are
-routed to GDS. The bank partition (bank-route-2, built again from its committed flow on a new machine with the same result) has its full
-`signoff run` (bank-signoff-3) OPEN: 23 checks pass, gatesim on both netlists, drc, grid and IR drop (0.48% on VDD)
-among them, and LVS (two shorts in the channel mouths), routing, slack and electrical are open with their figures in
-signoff/pending. The top (slice-route-3) is routed with 94 router violations left in the spine after four passes
-and merged with the routed bank to GDS. Its full `signoff run` in one run (slice-signoff-1) passes 22 checks, grid, gatesim, equivalence, the bench, mutants, coverage, power, sdc, clocks and exceptions among them; it has slack, routing and levels open, electrical (826 slew misses at SS), LVS (13 shorts in the spine), IR drop (12.92% against 1.5% since the rails are fed at the specification's bump points, slice-ir-1) and drc open (the grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1, and the router's shorts two M4 rules), and its figures are recorded in runs/signoff.csv (slice-signoff-2); all misses are listed in signoff/pending with their figures. An ECO stage on the routed top (slice-eco-1) repaired it on its extraction and routed it again, but read setup -319.2 ps at global route against -228.7 ps before, so it stops there and the routed top of slice-route-3 stays the product. Flat
-timing ran on both routed levels with extracted parasitics (flat-timing-3, in runs/slice-route-3.rst): setup
--379.8 ps and hold -159.0 ps at SS. The scan shift passes through all 36 chains of the routed netlists, and MBIST
-passes on the routed top with the eight routed banks in 10,501 cycles, as on the RTL. The four-state reset check
-fails on those netlists because 12 chains end in data flops without reset, which leaves their `scan_out` unknown
-(netlist-checks-1).
+The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze).
+
+The bank partition was built again from its committed flow (bank-route-3): port buffers are plain buffers where
+they were HB3 delay cells, scan flops may be upsized, and setup and hold are repaired on global route. Its full
+`signoff run` (bank-signoff-5, recorded in runs/signoff.csv) is OPEN: 24 checks pass, gatesim, drc, grid, IR drop,
+equivalence, crossings and mutants among them; routing (26 router violations), LVS (two shorts in the channel
+mouths), slack (setup -94.3 ps on `cmd_valid`, hold -7.7 ps at FF) and electrical (42 slew misses) are open with
+their figures in signoff/pending. The SRAM-pin setup slack fell to +8.2 ps against 25 ps (an estimate).
+
+The top's committed flow has changed since its last routed database (slice-route-3): a matched clock trunk to the
+bank pins and a register tree balanced on the bank's measured insertion, trimmed again on global route (slice-clock-1);
+M8 and M9 straps of 2.0 um at 6.0 um and via stacks capped at seven cuts a level (slice-grid-1); ring pins level
+with the spine (slice-place-4); plain port buffers; and `scan_out` gated by `scan_en`. Built with the views of
+bank-route-3, the new top reaches global route with no overflow and -68.9 ps of setup on the flow's estimate
+(slice-route-4, in progress). Until it is routed, the top's figures below are those of slice-route-3 and its sign-off
+runs (slice-signoff-1 and 2), with the IR drop and feed model of that time. The clock arrival check (Clocks and
+modes in the specification) fails on those routed levels by ten figures, the bank registers 164.7 ps before the
+top's mean at SS. Flat timing ran on them (flat-timing-3): setup -379.8 ps and hold -159.0 ps at SS. MBIST passes on
+the routed top with the eight routed banks of bank-route-2 in 10,501 cycles, as on the RTL, and the scan shift passes
+through all 36 chains; the four-state reset check failed on those netlists because 12 chains end in data flops
+without reset (netlist-checks-1), which the gated `scan_out` of the new flow addresses.
 
 signoff/pending lists each known miss with its figure. The figures below come from the runs named, which
 runs/README.rst lists; figures that rest on the typical-only SRAM timing view or the abstract SRAM model are
@@ -51,19 +61,19 @@ estimates.
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL and the same netlists, netlist-checks-1) |
 | Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20 (28 of 30 by the slice bench alone, which binds at a release); slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-3; slice-route-3 sign-off |
 | Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
-| Bank setup slack at SS, extracted | not negative | -102.5 ps (func), 24 endpoints | bank-signoff-2, bank-signoff-3 |
-| Bank hold slack at FF | not negative | -36.5 ps at SRAM write pins, 80 endpoints | bank-signoff-2, bank-signoff-3 |
+| Bank setup slack at SS, extracted | not negative | -94.3 ps (func, `cmd_valid` to `data_q`), 328 endpoints; -41.4 ps (mbist) | bank-signoff-5 (bank-route-3) |
+| Bank hold slack at FF | not negative | -7.7 ps at SRAM write pins, 7 endpoints | bank-signoff-5 (bank-route-3) |
 | Top setup slack at SS | not negative | -242.8 ps (ring inputs), 244 endpoints; output setup -90.5 ps; flat -379.8 ps (the broadcast into u_bank4) | slice-route-3 sign-off, flat-timing-3 |
 | Top hold slack at FF | not negative | -48.9 ps (request inputs), 250 endpoints; flat -111.6 ps | slice-route-3 sign-off, flat-timing-3 |
-| SRAM-pin setup slack in func at SS | at least 25 ps | +77.3 ps in the routed bank, +86.4 ps flat on all 72 macros (estimates, typical-only SRAM view) | `scripts/sram_pin_slack.tcl` on bank-route-2, flat-timing-3 |
+| SRAM-pin setup slack in func at SS | at least 25 ps | +8.2 ps in the routed bank (bank-route-3; +77.3 ps in bank-route-2), an estimate on the typical-only SRAM view | `scripts/sram_pin_slack.tcl` |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, shift simulation passes on the routed netlist | `make scan-bank` on bank-route-1 |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the routed netlists | `scripts/scan_shift.py` on slice-route-3 and bank-route-2 |
-| SLVT share | at most 25% of cells | bank 12.8% routed (bank-route-2); top 20.6% routed (slice-route-3) | `scripts/slvt_share.py` |
+| SLVT share | at most 25% of cells | bank 12.4% routed (bank-route-3); top 20.6% routed (slice-route-3) | `scripts/slvt_share.py` |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 320 overflow in the final congestion report; 35 router violations, two LVS shorts | bank-route-2, bank-signoff-3 |
+| Bank routing | no overflow, no violations | 301 overflow in the final congestion report; 26 router violations, two LVS shorts | bank-route-3, bank-signoff-5 |
 | Top routing | no overflow | 43 overflow after 20 iterations; 94 router violations after four passes, 13 LVS shorts | slice-route-3 |
 | Top DRC | no rule beyond a stock block's | four: M6.W.2 (1,265) and V7.M7.EN.1 (245) at the grid's via stacks, M4.AUX.3 (10) and M4.S.1 (2) at router shorts, in 358 of 1,786 windows | slice-signoff-1 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.48% VDD, 0.31% VSS; top 11.78% VDD, 12.92% VSS fed at the specification's 54 bump points a rail (3.46% and 3.88% fed over the whole M9 straps) | bank-signoff-3, slice-ir-1 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank: passes (bank-signoff-5); top 11.78% VDD, 12.92% VSS on slice-route-3's grid fed at 54 bump points a rail, and 6.21% / 6.22% with the new grid on a copy of it (slice-grid-1); the new feed model (every bump over the die, as 20 um pads) is not yet measured | bank-signoff-5, slice-ir-1, slice-grid-1 |
 | Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
 | Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 39,798 after the tree and hold repair, besides 2,790 taps | slice-route-3 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-3 |
