@@ -73,7 +73,7 @@ estimates.
 | Bank routing | no overflow, no violations | 301 overflow in the final congestion report; 26 router violations, two LVS shorts | bank-route-3, bank-signoff-5 |
 | Top routing | no overflow | 43 overflow after 20 iterations; 94 router violations after four passes, 13 LVS shorts | slice-route-3 |
 | Top DRC | no rule beyond a stock block's | four: M6.W.2 (1,265) and V7.M7.EN.1 (245) at the grid's via stacks, M4.AUX.3 (10) and M4.S.1 (2) at router shorts, in 358 of 1,786 windows | slice-signoff-1 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank: passes (bank-signoff-5); top 11.78% VDD, 12.92% VSS on slice-route-3's grid fed at 54 bump points a rail, and 6.21% / 6.22% with the new grid on a copy of it (slice-grid-1); the new feed model (every bump over the die, as 20 um pads) is not yet measured | bank-signoff-5, slice-ir-1, slice-grid-1 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.41% VDD, 0.35% VSS; top 11.78% VDD, 12.92% VSS on slice-route-3's grid fed at 54 bump points a rail, and 6.21% / 6.22% with the new grid on a copy of it (slice-grid-1); the new feed model (every bump over the die, as 20 um pads) is not yet measured | bank-signoff-5, slice-ir-1, slice-grid-1 |
 | Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
 | Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 39,798 after the tree and hold repair, besides 2,790 taps | slice-route-3 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-3 |
