@@ -324,3 +324,27 @@ specification, and the other fixes are still to be made.
        are, and the bits that start in a blocked track jog.
      - open: detailed route of the top with the new stacks (slice-grid-1 did
        not route)
+   * - R24
+     - Every port buffer of both levels is an HB3xp67 delay cell. The flow
+       inserts port buffers with the smallest buffer it may use, and the
+       DONT_USE list leaves the HB cells free for hold repair. A bank's
+       broadcast input then takes 405 ps at SS (flat-timing-3), which looked
+       like a hold cell, and the top's output buffers drive their port wires
+       at up to 960 ps of slew (slice-route-3).
+     - high
+     - Port buffers are BUFx4f on both levels, named to the flow, and hold
+       repair is kept off the top's output port buffers so that it cannot
+       turn them into delay cells.
+     - bank-route-3 (1,172 BUFx4f port buffers); open for the top until
+       slice-route-4 is signed off
+   * - R25
+     - The RTL ties ``scan_out`` low, but in the netlists each chain ends on
+       a data flop, twelve of them without a reset (the four top chains and
+       chain 3 of every bank). After reset those ``scan_out`` ports stay
+       unknown for the whole run, and top chain 2 follows request data.
+     - medium
+     - Each of the 36 ``scan_out`` ports passes its chain's end through an
+       AND gate with ``scan_en``, added where the chains are stitched, so a
+       port is low whenever ``scan_en`` is, as in the RTL.
+     - four-state reset on the routed netlists (netlist-checks-1 shows the
+       fault; open until slice-route-4's netlist is checked)
