@@ -1,15 +1,5 @@
 # One corner a session, as for the bank's views.
-set corner $::env(VIEW_CORNER)
-set library $::env(PLATFORM_DIR)/lib/NLDM
-set tag [dict get {slow SS typical TT fast FF} $corner]
-
-foreach vt {LVT RVT SLVT} {
-  read_liberty $library/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $library/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $library/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $library/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  read_liberty $library/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-}
+source [file join [file dirname [info script]] cell_libraries.tcl]
 read_liberty $::env(VIEW_BANK_LIB)
 
 read_db $::env(VIEW_ODB)
