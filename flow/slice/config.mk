@@ -88,12 +88,11 @@ export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/clock_balance.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # Repair on global-route parasitics stalled in the bank for over 20 minutes (bank-route-1).
 export SKIP_INCREMENTAL_REPAIR = 1
-# The router's first pass takes 33 minutes on twelve threads and left 27,843 violations, and its
-# second pass had fixed 4% of them after 10% of its work (slice-route-2). It stops after its fourth
-# pass (passes count from 0), so that the top reaches GDS within a session, and it writes its violation
-# markers after every pass, so that each pass can be read while the next runs. The violations left are
-# counted and listed.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -verbose 1 -drc_report_iter_step 1
+# With global route left with overflow the router never converged, and four passes were run
+# (slice-route-3). With none left it may run eight (passes count from 0); it stops early once clean, as
+# it did after four in slice-route-4 (2 h 4 min on ten threads). It writes its violation markers after
+# every pass, so that each pass can be read while the next runs.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 7 -verbose 1 -drc_report_iter_step 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
