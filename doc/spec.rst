@@ -990,14 +990,11 @@ Die
 Spine
 -----
 
-- Every net that reaches the inputs of two or more banks (``cmd_*`` but
-  ``cmd_valid``, ``mnt_op``, ``mnt_set``, the ``bist_*`` inputs, the banks'
-  ``rst`` and ``scan_en``, 571 nets) gets one buffer at each column, which
-  drives only the two bank pins there (flow/slice/spine.tcl). It is inserted at
-  mid-height of the spine between them, before global placement. The steering
-  register's trunk then ends at four buffers, and no wire of the broadcast runs
-  from one column into the next unbuffered. A placement with these repeaters
-  has not yet finished (run slice-place-4).
+- The broadcast from ``u_steer`` reaches the banks through the repair
+  buffers of the flow. A repeater at each column for every net that reaches
+  two or more banks (571 nets, 2,284 buffers) was tried and left out: its top
+  reached global route with no overflow but 65 ps worse setup there than the
+  top without it (slice-route-4).
 - The return needs no repeaters of its own. Each column's merge is a module of
   its own (``u_return/g_column[k]``) whose gates take the two banks' pins of
   that column, so they stand at the column and drive the trunk one column

@@ -31,6 +31,6 @@ of that run could only upsize the chain, and a bigger first stage made the error
 global route, and tried on its tree stage: -6.9 to -2.1 ps on placement estimates).
 
 A second top (slice-route-4b) added a repeater at each bank column for every net that reaches two or more banks
-(flow/slice/spine.tcl, 2,284 BUFx4f). It needed 27 setup repairs at the tree stage against 325, but read -134.4 ps
+(a script before global placement, 2,284 BUFx4f, now only in the history). It needed 27 setup repairs at the tree stage against 325, but read -134.4 ps
 at global route, with no overflow, and +47.3 ps of clock error at SS; it was stopped there, and the repeaters stay
 out of the flow.
