@@ -40,9 +40,12 @@ The top's committed flow has changed since its last routed database (slice-route
 bank pins and a register tree balanced on the bank's measured insertion, trimmed again on global route (slice-clock-1);
 M8 and M9 straps of 2.0 um at 6.0 um and via stacks capped at seven cuts a level (slice-grid-1); ring pins level
 with the spine (slice-place-4); plain port buffers; and `scan_out` gated by `scan_en`. Built with the views of
-bank-route-3, the new top reaches global route with no overflow and -68.9 ps of setup on the flow's estimate
-(slice-route-4, in progress). Until it is routed, the top's figures below are those of slice-route-3 and its sign-off
-runs (slice-signoff-1 and 2), with the IR drop and feed model of that time. The clock arrival check (Clocks and
+bank-route-3, the new top reaches global route with no overflow and -68.9 ps of setup on the flow's estimate, and
+the detailed router ends with no violation after four passes (slice-route-4). Its checks were running when these
+lines were written, so the top's figures below are still those of slice-route-3 and its sign-off runs
+(slice-signoff-1 and 2). With the new grid and every bump over the die fed as a pad, the top's drop is 2.87% VSS
+and 4.02% VDD, and 0.99% and 1.06% once the bank's supply pins are split every 6 um, a change not yet in the flow
+(slice-ir-2). The clock arrival check (Clocks and
 modes in the specification) fails on those routed levels by ten figures, the bank registers 164.7 ps before the
 top's mean at SS. Flat timing ran on them (flat-timing-3): setup -379.8 ps and hold -159.0 ps at SS. MBIST passes on
 the routed top with the eight routed banks of bank-route-2 in 10,501 cycles, as on the RTL, and the scan shift passes
