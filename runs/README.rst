@@ -214,6 +214,15 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - not routed
      - not routed
      - 176,181
+   * - slice-route-4
+     - l3d_slice
+     - GDS, with sign-off checks run alone and the full run recorded (slice-signoff-3)
+     - -120.9 (extracted, func); flat -432.4
+     - -15.0 (extracted)
+     - -26.2 (FF), -34.1 (SS)
+     - 0
+     - 0 router violations, LVS clean
+     - 176,181
    * - bank-route-3
      - l3d_bank
      - GDS, with its sign-off run (bank-signoff-4, and bank-signoff-5 recorded)
@@ -234,4 +243,6 @@ clock-arrivals-1.rst (clock arrivals of both routed levels), slice-grid-1.rst (t
 tried on a copy of the routed top).
 netlist-checks-1.rst (MBIST, the four-state reset and the scan shift on the routed netlists),
 slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial global routes), slice-clock-1.rst
-(the clock structure tried on placed databases), bank-route-3.rst (with bank-signoff-4 and 5).
+(the clock structure tried on placed databases), bank-route-3.rst (with bank-signoff-4 and 5), slice-ir-2.rst (the
+new feed model and split bank pins on slice-grid-1's database), slice-route-4.rst (the top on the new flow, its
+checks, flat timing and clock arrivals).
