@@ -36,21 +36,20 @@ equivalence, crossings and mutants among them; routing (26 router violations), L
 mouths), slack (setup -94.3 ps on `cmd_valid`, hold -7.7 ps at FF) and electrical (42 slew misses) are open with
 their figures in signoff/pending. The SRAM-pin setup slack fell to +8.2 ps against 25 ps (an estimate).
 
-The top's committed flow has changed since its last routed database (slice-route-3): a matched clock trunk to the
-bank pins and a register tree balanced on the bank's measured insertion, trimmed again on global route (slice-clock-1);
-M8 and M9 straps of 2.0 um at 6.0 um and via stacks capped at seven cuts a level (slice-grid-1); ring pins level
-with the spine (slice-place-4); plain port buffers; and `scan_out` gated by `scan_en`. Built with the views of
-bank-route-3, the new top reaches global route with no overflow and -68.9 ps of setup on the flow's estimate, and
-the detailed router ends with no violation after four passes (slice-route-4). Its checks were running when these
-lines were written, so the top's figures below are still those of slice-route-3 and its sign-off runs
-(slice-signoff-1 and 2). With the new grid and every bump over the die fed as a pad, the top's drop is 2.87% VSS
-and 4.02% VDD, and 0.99% and 1.06% once the bank's supply pins are split every 6 um, a change not yet in the flow
-(slice-ir-2). The clock arrival check (Clocks and
-modes in the specification) fails on those routed levels by ten figures, the bank registers 164.7 ps before the
-top's mean at SS. Flat timing ran on them (flat-timing-3): setup -379.8 ps and hold -159.0 ps at SS. MBIST passes on
-the routed top with the eight routed banks of bank-route-2 in 10,501 cycles, as on the RTL, and the scan shift passes
-through all 36 chains; the four-state reset check failed on those netlists because 12 chains end in data flops
-without reset (netlist-checks-1), which the gated `scan_out` of the new flow addresses.
+The top was built again on a changed flow (slice-route-4): a matched clock trunk to the bank pins and a register
+tree balanced on the bank's measured insertion, trimmed again on global route (slice-clock-1); M8 and M9 straps of
+2.0 um at 6.0 um and via stacks of seven cuts a level (slice-grid-1); ring pins level with the spine (slice-place-4);
+plain port buffers; and `scan_out` gated by `scan_en`. Global route left no overflow and the detailed router no
+violation after four passes, and the top's routing and LVS checks pass for the first time. Its sign-off checks, run
+alone before the full run, leave slack (setup -120.9 ps at SS, hold -26.2 ps at FF), electrical (252 slew misses)
+and IR drop (2.87% VSS, 4.02% VDD against 1.5%, fed at every bump over the die as a pad) open; the full recorded run
+(slice-signoff-3) and its DRC were running when these lines were written. With the bank's supply pins split every
+6 um, a change not yet in the flow, the drop is 0.99% and 1.06% (slice-ir-2). The clock arrival check fails 7 of
+214 figures (10 on slice-route-3): the bank registers come 36.6 ps before the top's mean at SS (164.7 ps before),
+and the routed trunk spreads the bank pins over 53 ps. Flat timing (in slice-route-4) reads setup -432.4 ps at SS
+on the broadcast into `u_bank4`, where the bank's own hold cell at its input meets 1.36 ns of slew, and hold
+-30.6 ps at FF. MBIST passed on the routed top with the routed banks of bank-route-2 in 10,501 cycles
+(netlist-checks-1), and the four-state reset passes on slice-route-4's netlists.
 
 signoff/pending lists each known miss with its figure. The figures below come from the runs named, which
 runs/README.rst lists; figures that rest on the typical-only SRAM timing view or the abstract SRAM model are
@@ -66,17 +65,17 @@ estimates.
 | Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
 | Bank setup slack at SS, extracted | not negative | -94.3 ps (func, `cmd_valid` to `data_q`), 328 endpoints; -41.4 ps (mbist) | bank-signoff-5 (bank-route-3) |
 | Bank hold slack at FF | not negative | -7.7 ps at SRAM write pins, 7 endpoints | bank-signoff-5 (bank-route-3) |
-| Top setup slack at SS | not negative | -242.8 ps (ring inputs), 244 endpoints; output setup -90.5 ps; flat -379.8 ps (the broadcast into u_bank4) | slice-route-3 sign-off, flat-timing-3 |
-| Top hold slack at FF | not negative | -48.9 ps (request inputs), 250 endpoints; flat -111.6 ps | slice-route-3 sign-off, flat-timing-3 |
+| Top setup slack at SS | not negative | -120.9 ps (`u_steer` to a `u_config` clock gate), 633 endpoints; flat -432.4 ps (the broadcast into `u_bank4`) | slice-route-4 |
+| Top hold slack at FF | not negative | -26.2 ps (`u_bank2` to `u_return`), 243 endpoints; -34.1 ps at SS; flat -30.6 ps | slice-route-4 |
 | SRAM-pin setup slack in func at SS | at least 25 ps | +8.2 ps in the routed bank (bank-route-3; +77.3 ps in bank-route-2), an estimate on the typical-only SRAM view | `scripts/sram_pin_slack.tcl` |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, shift simulation passes on the routed netlist | `make scan-bank` on bank-route-1 |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the routed netlists | `scripts/scan_shift.py` on slice-route-3 and bank-route-2 |
 | SLVT share | at most 25% of cells | bank 12.4% routed (bank-route-3); top 20.6% routed (slice-route-3) | `scripts/slvt_share.py` |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
 | Bank routing | no overflow, no violations | 301 overflow in the final congestion report; 26 router violations, two LVS shorts | bank-route-3, bank-signoff-5 |
-| Top routing | no overflow | 43 overflow after 20 iterations; 94 router violations after four passes, 13 LVS shorts | slice-route-3 |
+| Top routing | no overflow | no overflow, no router violation after four passes, LVS clean | slice-route-4 |
 | Top DRC | no rule beyond a stock block's | four: M6.W.2 (1,265) and V7.M7.EN.1 (245) at the grid's via stacks, M4.AUX.3 (10) and M4.S.1 (2) at router shorts, in 358 of 1,786 windows | slice-signoff-1 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.41% VDD, 0.35% VSS; top 11.78% VDD, 12.92% VSS on slice-route-3's grid fed at 54 bump points a rail, and 6.21% / 6.22% with the new grid on a copy of it (slice-grid-1); the new feed model (every bump over the die, as 20 um pads) is not yet measured | bank-signoff-5, slice-ir-1, slice-grid-1 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.41% VDD, 0.35% VSS; top 4.02% VDD, 2.87% VSS fed at every bump over the die as a 20 um pad; 1.06% and 0.99% with the bank's supply pins split every 6 um, not yet in the flow | bank-signoff-5, slice-route-4, slice-ir-2 |
 | Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
 | Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 39,798 after the tree and hold repair, besides 2,790 taps | slice-route-3 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | bank-route-1, slice-route-3 |
