@@ -13,7 +13,7 @@ design review table are in doc/.
 
 ![The routed bank partition](runs/l3d_bank_routed.png)
 
-The routed bank partition (run bank-route-2, drawn from its GDS): the logic band along the port edge, the nine
+The routed bank partition (run bank-route-3, drawn from its GDS): the logic band along the port edge, the nine
 SRAMs in two rows above it with routing gaps between the rows, the lower row's empty slot beside the west channel,
 and the SRAM nets coming down on M5 over the macros and in the channels. The bank is 108 x 143.64 um. Its placed
 cells are in runs/l3d_bank_placed.png, and runs/l3d_slice_placed.png is the placed top of slice-route-2, with its
@@ -21,9 +21,10 @@ logic gathered in the middle of the 85.32 um spine and the ring stages at its tw
 
 ![The routed top](runs/l3d_slice_routed.png)
 
-The routed top (run slice-route-3, drawn from its GDS with the routed bank merged): the two rows of four banks, the
-spine between them, and the top's M6 and M7 wiring over the banks, densest over the two middle banks of the north
-row, where the north pins come down to the spine.
+The routed top (run slice-route-4, drawn from its GDS with the routed bank merged, the M8 and M9 supply mesh left
+out): the two rows of four banks, the spine between them, the north wires on M7 over the two middle banks of the
+north row, the ring pins on the west and east edges level with the spine, and the supply stacks down to every M5
+strap of the banks.
 
 ## Status
 
