@@ -76,3 +76,10 @@ its mean arrival, so the bank mends at its pins a hold that the top's broadcast 
 hold budget at the bank's inputs (Design review, R21) and a repeater on the broadcast where the top's own repair
 left the slew; neither is in this run. The four-state reset on this run's netlists passes (no unknown control output
 over 304 cycles; R25's gate), where netlist-checks-1 failed on ``scan_out``.
+
+The full run (slice-signoff-3, twelve jobs, 70 min, recorded in runs/signoff.csv) ends FAIL with 23 checks passed:
+routing, LVS, DRC (no rule beyond a stock block's in the 358 of 1,786 windows that the deck drew, where
+slice-route-3 broke four), grid, gatesim, bench, mutants, coverage, equivalence and sdc among them. It fails
+``clocks``: 98.3 ps of clock slew at TT against 60 ps at seven ``u_steer`` registers, all on the leaf net
+``clknet_leaf_67_clk_regs``, whose sinks span 161 um in x, since the top's tree builder has no limit on a
+cluster's diameter. Open: slack, electrical and IR drop as above, and levels (the bank's run is OPEN).

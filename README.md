@@ -44,7 +44,8 @@ plain port buffers; and `scan_out` gated by `scan_en`. Global route left no over
 violation after four passes, and the top's routing and LVS checks pass for the first time. Its sign-off checks, run
 alone before the full run, leave slack (setup -120.9 ps at SS, hold -26.2 ps at FF), electrical (252 slew misses)
 and IR drop (2.87% VSS, 4.02% VDD against 1.5%, fed at every bump over the die as a pad) open; the full recorded run
-(slice-signoff-3) and its DRC were running when these lines were written. With the bank's supply pins split every
+(slice-signoff-3, 70 min on twelve jobs) passes 23 checks, DRC among them (no rule beyond a stock block's in the
+358 windows drawn), and fails clocks (98.3 ps of clock slew at TT on one leaf net whose sinks span 161 um). With the bank's supply pins split every
 6 um, a change not yet in the flow, the drop is 0.99% and 1.06% (slice-ir-2). The clock arrival check fails 7 of
 214 figures (10 on slice-route-3): the bank registers come 36.6 ps before the top's mean at SS (164.7 ps before),
 and the routed trunk spreads the bank pins over 53 ps. Flat timing (in slice-route-4) reads setup -432.4 ps at SS
@@ -75,7 +76,7 @@ estimates.
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
 | Bank routing | no overflow, no violations | 301 overflow in the final congestion report; 26 router violations, two LVS shorts | bank-route-3, bank-signoff-5 |
 | Top routing | no overflow | no overflow, no router violation after four passes, LVS clean | slice-route-4 |
-| Top DRC | no rule beyond a stock block's | four: M6.W.2 (1,265) and V7.M7.EN.1 (245) at the grid's via stacks, M4.AUX.3 (10) and M4.S.1 (2) at router shorts, in 358 of 1,786 windows | slice-signoff-1 |
+| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran (slice-route-3 broke four, two of them at the old via stacks) | slice-signoff-3 |
 | Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.41% VDD, 0.35% VSS; top 4.02% VDD, 2.87% VSS fed at every bump over the die as a 20 um pad; 1.06% and 0.99% with the bank's supply pins split every 6 um, not yet in the flow | bank-signoff-5, slice-route-4, slice-ir-2 |
 | Cells per bank | about 22,000 (estimate) | 12,865 at synthesis (bank-route-1), 17,345 routed with taps (bank-route-2) | bank-route-1, bank-route-2 |
 | Cells at the top | about 16,000 (estimate) | 26,873 at synthesis, 39,798 after the tree and hold repair, besides 2,790 taps | slice-route-3 |
