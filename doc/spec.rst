@@ -1044,6 +1044,11 @@ reference that the balanced top tree uses.
    * - Bank inputs
      - input delay 0.50 ns, so 500 ps inside the bank for the source select
        and the injection XOR to the input register
+   * - Bank inputs (hold)
+     - minimum input delay 40 ps in every mode: the bank adds no hold delay
+       at its pins, and the top holds the broadcast that long against the
+       bank's view, where the wire already gives most of it (Design review,
+       R21)
    * - Bank outputs
      - output delay 0.60 ns, so valid 400 ps after the clock
    * - Return, bank outputs to ``ret_q``

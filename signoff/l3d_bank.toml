@@ -24,12 +24,13 @@ name = "capture"
 sdc = ["flow/constraints/l3d_bank.sdc", "flow/constraints/l3d_bank_scan.sdc"]
 
 # PORT BUDGETS
-# Every bank port is registered inside. The broadcast from steer_q arrives by 500 ps, and the
-# outputs leave by 400 ps for the return merge at the top.
+# Every bank port is registered inside. The broadcast from steer_q arrives by 500 ps and changes
+# no earlier than 40 ps, which the top holds against the bank's view, and the outputs leave by
+# 400 ps for the return merge at the top.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist", "capture"]
-input_ns = [0.0, 0.5]
+input_ns = [0.04, 0.5]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -37,7 +38,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.4, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

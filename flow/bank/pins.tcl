@@ -66,14 +66,16 @@ set ports [lsort -command {apply {{a b} {
 }}} $ports]
 
 # FREE M5 TRACKS
-# Tracks under the M5 supply straps of pdn.tcl, with one spacing either side, take no pin. pdngen
-# centres the first strap of each pair on the offset.
+# Tracks under the M5 supply straps of pdn.tcl, and the two tracks either side, take no pin. pdngen
+# centres the first strap of each pair on the offset. With one spacing of clearance, 16 ports on the
+# track beside a strap broke M5 spacing where the router dropped its via at the pin's end
+# (y = 0.3 um, run bank-route-3).
 set track_offset 0.012
 set track_pitch 0.048
 set strap_pitch $::env(L3D_STRAP_PITCH)
 set strap_offset [expr {$::env(L3D_STRAP_OFFSET) - $::env(L3D_STRAP_WIDTH) / 2}]
 set strap_span [expr {2 * $::env(L3D_STRAP_WIDTH) + $::env(L3D_STRAP_SPACING)}]
-set clearance 0.036
+set clearance 0.084
 
 set tracks {}
 for {set x $track_offset} {$x < $die_width - $track_pitch} {set x [expr {$x + $track_pitch}]} {

@@ -5,10 +5,13 @@ set block [ord::get_db_block]
 # hold at the SRAM write pins at FF (bank-route-2). repair_design on these parasitics stalled
 # (bank-route-1), so only timing is repaired here. It runs first, in the state the flow leaves: after
 # the SRAM clock nets' own incremental routes, repair_timing stopped with EST-0104.
+# With margins of 20 ps for setup and 15 ps for hold, extraction then read cmd_valid into the data_q
+# enables 95 ps worse than global route did (-94.3 ps at SS) and the SRAM write pins 7.7 ps short of
+# hold at FF (bank-route-3), so both margins are wider.
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -setup -setup_margin 60 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

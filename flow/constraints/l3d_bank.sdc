@@ -68,15 +68,20 @@ if {$mode eq "shift"} {
   set input_budget 500
   set output_budget 600
 }
+# Inputs change no earlier than 40 ps after that mean, in every mode: the top holds its broadcast
+# that long against the bank's view, and the bank needs no hold cells at its pins. With a minimum
+# of zero, the bank put an HB4 delay cell at its broadcast inputs, 535 ps at SS in flat timing
+# behind the top's long wire (Specification, Timing budgets; Design review, R21).
+set input_hold_budget 40
 
 # DEMAND ACCESS AND RESET
 set command_ports [get_ports {cmd_* rst}]
 set_input_delay {*}$outside -max $input_budget $command_ports
-set_input_delay {*}$outside -min 0 $command_ports
+set_input_delay {*}$outside -min $input_hold_budget $command_ports
 
 # MAINTENANCE
 set_input_delay {*}$outside -max $input_budget [get_ports {mnt_valid mnt_op* mnt_set*}]
-set_input_delay {*}$outside -min 0 [get_ports {mnt_valid mnt_op* mnt_set*}]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports {mnt_valid mnt_op* mnt_set*}]
 set_output_delay {*}$outside -max $output_budget [get_ports {mnt_done mnt_status*}]
 set_output_delay {*}$outside -min 0 [get_ports {mnt_done mnt_status*}]
 
@@ -87,6 +92,6 @@ set_output_delay {*}$outside -min 0 [get_ports rsp_*]
 # BIST
 set bist_inputs [get_ports {bist_mode bist_op* bist_addr* bist_background* bist_invert bist_clear}]
 set_input_delay {*}$outside -max $input_budget $bist_inputs
-set_input_delay {*}$outside -min 0 $bist_inputs
+set_input_delay {*}$outside -min $input_hold_budget $bist_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports {bist_fail bist_fail_addr*}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_fail bist_fail_addr*}]
