@@ -1,6 +1,9 @@
 ROOT := $(abspath .)
 BUILD := build
 NUM_CORES ?= 8
+# The top's clock tree and routing run with the bank done, on twelve threads. The detailed router's result
+# depends on its thread count, so both counts are fixed.
+SLICE_ROUTE_CORES ?= 12
 PYTHON ?= /usr/bin/python3
 # The flow's own makefile is not safe under a parallel parent, so it always runs serially.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
@@ -18,15 +21,17 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT
 SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco \
                  DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
 
-# The top is placed against views of the placed bank until the bank is routed. Sign-off builds
-# them from the routed bank and its extracted parasitics.
-BANK_VIEW_ODB ?= $(BANK_RESULTS)/3_place.odb
-BANK_VIEW_SPEF ?=
-BANK_VIEWS = $(BANK_RESULTS)/l3d_bank.lef $(BANK_RESULTS)/l3d_bank_slow.lib $(BANK_RESULTS)/l3d_bank_typical.lib \
-             $(BANK_RESULTS)/l3d_bank_fast.lib
+# BANK VIEWS
+# The top is synthesized and placed against views of the placed bank, written as soon as the bank is
+# placed, so that the top's placement runs beside the bank's routing (make -j2). From the clock tree on it
+# reads the views of the routed bank, with its extracted parasitics and its GDS beside them.
+BANK_PLACED_VIEWS := $(BANK_WORK)/placed_views
+VIEW_FILES = l3d_bank.lef l3d_bank_slow.lib l3d_bank_typical.lib l3d_bank_fast.lib
+BANK_PLACED_VIEW_FILES = $(addprefix $(BANK_PLACED_VIEWS)/,$(VIEW_FILES))
+BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,$(VIEW_FILES))
 
 
-.PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views \
+.PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views bank-placed-views \
         slice-synth slice-place slice slice-eco pictures clean FORCE signoff signoff-bank signoff-slice checks \
         reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins slvt-share
 
@@ -67,7 +72,10 @@ bench:
 	signoff run signoff/l3d_bank.toml --only lock,design,bench --out $(BUILD)/ci/bank-function
 
 # BANK PARTITION
+# The flow's own makefile redoes a stage only when an earlier result is newer, and never when a hook
+# script or setting changes, so a changed stamp clears the level's results first.
 $(BANK_RESULTS)/3_place.odb: $(BUILD)/stamps/bank_rtl.sha $(BUILD)/stamps/bank_flow.sha
+	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
 	$(BANK_ORFS) place
 
 bank-place: $(BANK_RESULTS)/3_place.odb
@@ -83,30 +91,51 @@ $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/3_place.odb
 
 bank: $(BANK_RESULTS)/6_final.odb
 
-$(BANK_RESULTS)/l3d_bank.lef: $(BANK_VIEW_ODB)
-	BANK_ODB=$(BANK_VIEW_ODB) BANK_LEF=$@ openroad -exit -no_init flow/bank/views_abstract.tcl > $(BANK_RESULTS)/views_abstract.log 2>&1
+# Each timing view is written in a session of its own (views_timing.tcl).
+$(BANK_PLACED_VIEWS)/l3d_bank.lef: $(BANK_RESULTS)/3_place.odb
+	mkdir -p $(BANK_PLACED_VIEWS)
+	BANK_ODB=$< BANK_LEF=$@ openroad -exit -no_init flow/bank/views_abstract.tcl > $(BANK_PLACED_VIEWS)/views_abstract.log 2>&1
 
-$(BANK_RESULTS)/l3d_bank_%.lib: $(BANK_VIEW_ODB)
-	BANK_ODB=$(BANK_VIEW_ODB) BANK_SPEF=$(BANK_VIEW_SPEF) BANK_LIB=$@ VIEW_CORNER=$* \
+$(BANK_PLACED_VIEWS)/l3d_bank_%.lib: $(BANK_RESULTS)/3_place.odb
+	mkdir -p $(BANK_PLACED_VIEWS)
+	BANK_ODB=$< BANK_SPEF= BANK_LIB=$@ VIEW_CORNER=$* \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 L3D_CONSTRAINTS=$(ROOT)/flow/constraints \
+	openroad -exit -no_init flow/bank/views_timing.tcl > $(BANK_PLACED_VIEWS)/views_$*.log 2>&1
+
+$(BANK_RESULTS)/l3d_bank.lef: $(BANK_RESULTS)/6_final.odb
+	BANK_ODB=$< BANK_LEF=$@ openroad -exit -no_init flow/bank/views_abstract.tcl > $(BANK_RESULTS)/views_abstract.log 2>&1
+
+$(BANK_RESULTS)/l3d_bank_%.lib: $(BANK_RESULTS)/6_final.odb
+	BANK_ODB=$< BANK_SPEF=$(BANK_RESULTS)/6_final.spef BANK_LIB=$@ VIEW_CORNER=$* \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 L3D_CONSTRAINTS=$(ROOT)/flow/constraints \
 	openroad -exit -no_init flow/bank/views_timing.tcl > $(BANK_RESULTS)/views_$*.log 2>&1
+
+bank-placed-views: $(BANK_PLACED_VIEW_FILES)
 
 bank-views: $(BANK_VIEWS)
 
 # TOP
 # The top's synthesis stage reads the bank's abstract too.
-$(SLICE_RESULTS)/1_2_yosys.v: $(BUILD)/stamps/rtl.sha $(BUILD)/stamps/slice_flow.sha $(BANK_VIEWS)
-	$(SLICE_ORFS) synth
+$(SLICE_RESULTS)/1_2_yosys.v: $(BUILD)/stamps/rtl.sha $(BUILD)/stamps/slice_flow.sha $(BANK_PLACED_VIEW_FILES)
+	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
+	$(SLICE_ORFS) BANK_VIEWS=$(ROOT)/$(BANK_PLACED_VIEWS) synth
 
 slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(BANK_VIEWS)
-	$(SLICE_ORFS) place
+# New bank views redo the top's stages that read them.
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v $(BANK_PLACED_VIEW_FILES)
+	rm -f $(SLICE_RESULTS)/[2-6]_*
+	$(SLICE_ORFS) BANK_VIEWS=$(ROOT)/$(BANK_PLACED_VIEWS) place
 
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/3_place.odb
-	$(SLICE_ORFS) finish
+# The abstract holds the bank's pins, supply pins and blockages alone, all fixed at its floorplan, so
+# the routed bank's abstract must equal the placed bank's. The top keeps the placed one: the flow's
+# makefile would place the top again for a newer abstract.
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/3_place.odb $(BANK_VIEWS)
+	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_RESULTS)/l3d_bank.lef
+	rm -f $(SLICE_RESULTS)/[4-6]_*
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef finish
 
 slice: $(SLICE_RESULTS)/6_final.odb
 
@@ -186,13 +215,12 @@ slvt-share: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, then the project's own checks on
-# the routed databases. The top is built against views of the routed bank.
+# the routed databases. The bank's routing and the top's placement run side by side, and the bank's
+# sign-off beside the top's clock tree and routing.
 signoff-bank: bank
 	signoff run signoff/l3d_bank.toml
 
-signoff-slice: bank
-	$(MAKE) bank-views BANK_VIEW_ODB=$(BANK_RESULTS)/6_final.odb BANK_VIEW_SPEF=$(BANK_RESULTS)/6_final.spef
-	$(MAKE) slice
+signoff-slice: slice
 	signoff run signoff/l3d_slice.toml
 
 checks: bank slice
@@ -200,7 +228,11 @@ checks: bank slice
 	$(MAKE) netlist-checks
 	$(MAKE) flat-timing sram-pins slvt-share clock-arrivals
 
-signoff: signoff-bank signoff-slice checks
+signoff:
+	$(MAKE) -j2 bank slice-place
+	$(MAKE) -j2 signoff-bank slice
+	$(MAKE) signoff-slice
+	$(MAKE) checks
 
 # PICTURES
 define picture

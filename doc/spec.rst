@@ -788,9 +788,16 @@ bank's clock pin must lead them by the bank's own insertion delay.
   facing each other across the spine, and each column buffer drives both,
   43 um above and below it. Every bank pin sees the same cells and the same
   lengths of wire, so the eight pins arrive together at every corner and for
-  any wire estimate.
+  any wire estimate. The trunk's seven nets keep a free track on each side
+  (a spacing rule on M4 to M7): in slice-route-4 the two halves routed with
+  equal lengths on M4 but 27.9 and 15.7 fF, from the signal wires beside
+  them, and the bank pins spread over 53 ps at SS.
 - The register tree is built by the tree builder from the clock input's net,
-  without dummy loads and with a buffer at least every 60 um. A chain of
+  without dummy loads and with a buffer at least every 60 um. The builder
+  holds no limit on a leaf's extent, so a leaf net whose sinks span more than
+  80 um (x plus y) is cut at its widest gap, each part with a buffer of its
+  own at its centre (one leaf of slice-route-4 spanned 171 um and gave 98 ps
+  of clock slew at TT). A chain of
   BUFx12f stages at its root delays it until the mean register arrival is the
   latest bank pin plus the bank's mean insertion delay at SS.
 - The bank's views carry that mean insertion, measured on the routed bank with

@@ -2,8 +2,7 @@
 # The tree stage balanced the register tree against the bank pins on placement estimates, which missed
 # the routed top by up to 300 ps of skew between u_steer and u_bank4 (flat-timing-3). Here the same
 # balance is measured on the global routes and trimmed by resizing the delay chain at the register
-# tree's root, or the bank trunk's root where the chain is empty. Resizing keeps every connection, so
-# the routes stay valid.
+# tree's root, or the bank trunk's root where the chain is empty. Resizing keeps every connection.
 set ::clock_tree_built 1
 source $::env(L3D_CONSTRAINTS)/l3d_slice_flow.sdc
 set_propagated_clock [all_clocks]
@@ -93,5 +92,3 @@ foreach bank {0 1 2 3 4 5 6 7} {
   puts [format "  u_bank%d/clk: %.1f ps, slew %.1f ps" $bank [get_property $pin arrival_max_rise] \
     [get_property $pin slew_max]]
 }
-detailed_placement
-check_placement -verbose

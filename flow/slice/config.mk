@@ -82,11 +82,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # whose violations are counted and listed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/clock_balance.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/route_repair.tcl
 # The platform has no antenna diode, so the repair can change nothing, and with overflow left after
 # global route its attempt dropped the routes, after which the stage stopped (EST-0005, slice-route-2).
 export SKIP_ANTENNA_REPAIR = 1
-# Repair on global-route parasitics stalled in the bank for over 20 minutes (bank-route-1).
+# The flow's repair on global-route parasitics (repair_design) stalled in the bank for over 20 minutes
+# (bank-route-1). The top repairs there in route_repair.tcl instead, with its own incremental routes.
 export SKIP_INCREMENTAL_REPAIR = 1
 # With global route left with overflow the router never converged, and four passes were run
 # (slice-route-3). With none left it may run eight (passes count from 0); it stops early once clean, as
@@ -111,13 +112,12 @@ export PRE_CTS_TCL = $(SLICE_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Branches behind clock gates arrived up to 270 ps before the free ones (run top-4), so the builder
-# keeps the number of levels alike across the gates.
 # The builder's 976 dummy loads drove nothing (slice-route-3), and unbuffered wires of more than
 # 60 um left the ring stages' clocks mostly wire, 97 ps early at SS and 90 ps late at FF. Both off,
-# the tree's mean arrival came 22 ps earlier on the placed top.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load \
-                  -distance_between_buffers 60
+# the tree's mean arrival came 22 ps earlier on the placed top. The -balance_levels flag that stood
+# here did nothing: the tool reports it obsolete (CTS-0132). A cluster size or diameter made more
+# wide leaves, not fewer (runs/slice-clock-2.rst); cts_repair.tcl splits the wide ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 60
 
 # The bank clock pins join the tree after it is built, at the bank's insertion
 # delay ahead of the top's registers (cts_repair.tcl). Only the views of a routed

@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] leaf_split.tcl]
+
+# LEAVES
+split_wide_leaves 80
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival, which exists only now.
@@ -89,6 +93,16 @@ foreach column {0 1 2 3} {
     [[$block findInst u_bank$bank] findITerm clk] connect $net
   }
 }
+# The trunk's wires are spaced a free track from any other wire. Both halves routed alike on M4
+# (118.4 and 117.3 um) in slice-route-4, yet extraction gave the west half 27.9 fF and the east half
+# 15.7 fF: the difference is coupling to the signal wires beside them, and it spread the bank pins
+# over 53.2 ps at SS. global_route.tcl keeps this rule where it drops the builder's.
+create_ndr -name bank_clock_trunk -spacing {M4 0.072 M5 0.072 M6 0.096 M7 0.12}
+set trunk_rule [$block findNonDefaultRule bank_clock_trunk]
+foreach net [concat [list $trunk_net $west_net $east_net] [lmap column {0 1 2 3} {$block findNet bank_clock_$column}]] {
+  $net setNonDefaultRule $trunk_rule
+}
+
 set bank_buffer_names {}
 foreach buffer $trunk_buffers {
   lappend bank_buffer_names [$buffer getName]
