@@ -1055,7 +1055,9 @@ reference that the balanced top tree uses.
      - minimum input delay 40 ps in every mode: the bank adds no hold delay
        at its pins, and the top holds the broadcast that long against the
        bank's view, where the wire already gives most of it (Design review,
-       R21)
+       R21). The scan inputs have the same budgets, in the flow's
+       constraints as well, so that hold repair at the first flop of each
+       chain sees the 500 ps setup budget that sign-off times it with
    * - Bank outputs
      - output delay 0.60 ns, so valid 400 ps after the clock
    * - Return, bank outputs to ``ret_q``
