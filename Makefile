@@ -215,24 +215,32 @@ slvt-share: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, then the project's own checks on
-# the routed databases. The bank's routing and the top's placement run side by side, and the bank's
-# sign-off beside the top's clock tree and routing.
+# the routed databases. The bank's routing and the top's placement run side by side, the bank's
+# sign-off beside the top's clock tree and routing, and the project's checks beside the top's sign-off.
+# RELEASE=1 applies the release bars and records each level's figures in runs/signoff.csv.
+BANK_SIGNOFF_JOBS ?= 3
+SLICE_SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release --record)
+
 signoff-bank: bank
-	signoff run signoff/l3d_bank.toml
+	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-slice: slice
-	signoff run signoff/l3d_slice.toml
+	signoff run signoff/l3d_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Each check runs even when an earlier one fails; make reports every failure at the end.
 checks: bank slice
-	$(MAKE) floorplan-check reset-check
-	$(MAKE) netlist-checks
-	$(MAKE) flat-timing sram-pins slvt-share clock-arrivals
+	$(MAKE) -k floorplan-check reset-check netlist-checks flat-timing sram-pins slvt-share clock-arrivals
 
+# A verdict that is not PASS, or a failed check, does not stop the later phases: each phase's failure
+# is written down, and make signoff fails at the end if any phase did.
+SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 signoff:
+	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -j2 bank slice-place
-	$(MAKE) -j2 signoff-bank slice
-	$(MAKE) signoff-slice
-	$(MAKE) checks
+	$(MAKE) -k -j2 signoff-bank slice || echo "signoff-bank or slice failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -j2 signoff-slice checks || echo "signoff-slice or checks failed" >> $(SIGNOFF_FAILED)
+	@if test -s $(SIGNOFF_FAILED); then cat $(SIGNOFF_FAILED); exit 1; fi
 
 # PICTURES
 define picture
