@@ -241,6 +241,15 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 240 after ten iterations
      - 5 router violations, LVS 1 short
      - 15,513
+   * - bank-route-5
+     - l3d_bank
+     - GDS, with its sign-off run (bank-signoff-7, recorded)
+     - -14.9 (extracted, func, mbist and capture)
+     - -0.016 (extracted, func, 2 endpoints)
+     - +1.3 (none missed)
+     - 211 after the last iteration
+     - 5 router violations, LVS 1 short
+     - 15,513
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -255,4 +264,4 @@ slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial g
 (the clock structure tried on placed databases), bank-route-3.rst (with bank-signoff-4 and 5), slice-ir-2.rst (the
 new feed model and split bank pins on slice-grid-1's database), slice-route-4.rst (the top on the new flow, its
 checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), bank-route-4.rst (with
-bank-signoff-6).
+bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout).

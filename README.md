@@ -30,12 +30,15 @@ strap of the banks.
 
 The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze).
 
-The bank partition was built again from its committed flow (bank-route-3): port buffers are plain buffers where
-they were HB3 delay cells, scan flops may be upsized, and setup and hold are repaired on global route. Its full
-`signoff run` (bank-signoff-5, recorded in runs/signoff.csv) is OPEN: 24 checks pass, gatesim, drc, grid, IR drop,
-equivalence, crossings and mutants among them; routing (26 router violations), LVS (two shorts in the channel
-mouths), slack (setup -94.3 ps on `cmd_valid`, hold -7.7 ps at FF) and electrical (42 slew misses) are open with
-their figures in signoff/pending. The SRAM-pin setup slack fell to +8.2 ps against 25 ps (an estimate).
+The bank partition was last built from a clean checkout (bank-route-5, commit 9149d12), with the flow's scan
+inputs timed as sign-off times them. Its full `signoff run` (bank-signoff-7, recorded in runs/signoff.csv) is OPEN:
+23 checks pass, gatesim, drc, grid, IR drop, equivalence, crossings and mutants among them; routing (5 router
+violations at SRAM pins between the macro rows), LVS (one short of an SRAM write enable to VDD), slack (setup
+-14.9 ps at SS on two SRAM write-data pins behind the encoder, an estimate on the typical-only SRAM view; hold
+passes at +1.3 ps) and electrical (77 slew misses at SS, on the scan enables of `data_q` and `buffer_data`) are
+open with their figures in signoff/pending. The SRAM-pin slack check was last run on bank-route-4 (-7.7 ps
+against 25 ps, an estimate). The top has not yet been routed against this bank; the top figures below are from
+slice-route-4, against bank-route-3.
 
 The top was built again on a changed flow (slice-route-4): a matched clock trunk to the bank pins and a register
 tree balanced on the bank's measured insertion, trimmed again on global route (slice-clock-1); M8 and M9 straps of
@@ -65,8 +68,8 @@ estimates.
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault (RTL and the same netlists, netlist-checks-1) |
 | Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20 (28 of 30 by the slice bench alone, which binds at a release); slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-3; slice-route-3 sign-off |
 | Bench coverage of lines and branches | 90% | 100% of 724 lines, 100% of 257 branches (one exclusion of 2 points) | signoff coverage on the frozen RTL |
-| Bank setup slack at SS, extracted | not negative | -94.3 ps (func, `cmd_valid` to `data_q`), 328 endpoints; -41.4 ps (mbist) | bank-signoff-5 (bank-route-3) |
-| Bank hold slack at FF | not negative | -7.7 ps at SRAM write pins, 7 endpoints | bank-signoff-5 (bank-route-3) |
+| Bank setup slack at SS, extracted | not negative | -14.9 ps (func, mbist and capture, `flip_q` to an SRAM write-data pin), 2 endpoints, an estimate on the typical-only SRAM view | bank-signoff-7 (bank-route-5) |
+| Bank hold slack at FF | not negative | +1.3 ps, none missed | bank-signoff-7 (bank-route-5) |
 | Top setup slack at SS | not negative | -120.9 ps (`u_steer` to a `u_config` clock gate), 633 endpoints; flat -432.4 ps (the broadcast into `u_bank4`) | slice-route-4 |
 | Top hold slack at FF | not negative | -26.2 ps (`u_bank2` to `u_return`), 243 endpoints; -34.1 ps at SS; flat -30.6 ps | slice-route-4 |
 | SRAM-pin setup slack in func at SS | at least 25 ps | +8.2 ps in the routed bank (bank-route-3; +77.3 ps in bank-route-2), an estimate on the typical-only SRAM view | `scripts/sram_pin_slack.tcl` |
@@ -74,7 +77,7 @@ estimates.
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the routed netlists | `scripts/scan_shift.py` on slice-route-3 and bank-route-2 |
 | SLVT share | at most 25% of cells | bank 12.4% routed (bank-route-3); top 20.6% routed (slice-route-3) | `scripts/slvt_share.py` |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 301 overflow in the final congestion report; 26 router violations, two LVS shorts | bank-route-3, bank-signoff-5 |
+| Bank routing | no overflow, no violations | 211 overflow in the final congestion report; 5 router violations, one LVS short | bank-route-5, bank-signoff-7 |
 | Top routing | no overflow | no overflow, no router violation after four passes, LVS clean | slice-route-4 |
 | Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran (slice-route-3 broke four, two of them at the old via stacks) | slice-signoff-3 |
 | Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.41% VDD, 0.35% VSS; top 4.02% VDD, 2.87% VSS fed at every bump over the die as a 20 um pad; 1.06% and 0.99% with the bank's supply pins split every 6 um, not yet in the flow | bank-signoff-5, slice-route-4, slice-ir-2 |
