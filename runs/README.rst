@@ -264,4 +264,5 @@ slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial g
 (the clock structure tried on placed databases), bank-route-3.rst (with bank-signoff-4 and 5), slice-ir-2.rst (the
 new feed model and split bank pins on slice-grid-1's database), slice-route-4.rst (the top on the new flow, its
 checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), bank-route-4.rst (with
-bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout).
+bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
+global route).
