@@ -23,6 +23,5 @@ landed, and no routed figure of this run exists.
 
 The figures of this run are the flow's own estimates on global-route parasitics, not sign-off's; slice-route-4's
 are sign-off's on extracted wires, so the two columns are not the same measure. What they say: the hold repair on
-global route needed 7 buffers where the earlier trial against bank-route-4's views repaired 2,121 endpoints, and
-global route ended with no overflow. The next step is to let detailed routing finish, then the top's sign-off run,
+global route needed 7 buffers, and global route ended with no overflow. The next step is to let detailed routing finish, then the top's sign-off run,
 flat timing and clock arrivals on this pair of databases.
