@@ -33,6 +33,7 @@ BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,$(VIEW_FILES))
 
 .PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views bank-placed-views \
         slice-synth slice-place slice slice-eco pictures clean FORCE signoff signoff-bank signoff-slice checks \
+        signoff-bank-record signoff-bank-release signoff-slice-record signoff-slice-release \
         reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins slvt-share
 
 # CONTENT STAMPS
@@ -217,16 +218,35 @@ slvt-share: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
 # Both levels from a clean checkout to GDS, the command on each, then the project's own checks on
 # the routed databases. The bank's routing and the top's placement run side by side, the bank's
 # sign-off beside the top's clock tree and routing, and the project's checks beside the top's sign-off.
-# RELEASE=1 applies the release bars and records each level's figures in runs/signoff.csv.
+# RELEASE=1 runs the command twice on each level, side by side: once with --record, which writes the
+# level's figures to runs/signoff.csv, and once with the release bars (--release) into a folder of its
+# own, build/signoff-release/NAME. The command takes the two flags only in separate runs.
+ifeq ($(RELEASE),1)
+BANK_SIGNOFF_JOBS ?= 3
+SLICE_SIGNOFF_JOBS ?= 6
+signoff-bank: signoff-bank-record signoff-bank-release
+signoff-slice: signoff-slice-record signoff-slice-release
+else
 BANK_SIGNOFF_JOBS ?= 3
 SLICE_SIGNOFF_JOBS ?= 10
-SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release --record)
-
 signoff-bank: bank
-	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS)
 
 signoff-slice: slice
-	signoff run signoff/l3d_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/l3d_slice.toml -j $(SLICE_SIGNOFF_JOBS)
+endif
+
+signoff-bank-record: bank
+	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS) --record
+
+signoff-bank-release: bank
+	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS) --release --out $(BUILD)/signoff-release/l3d_bank
+
+signoff-slice-record: slice
+	signoff run signoff/l3d_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record
+
+signoff-slice-release: slice
+	signoff run signoff/l3d_slice.toml -j $(SLICE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff-release/l3d_slice
 
 # Each check runs even when an earlier one fails; make reports every failure at the end.
 checks: bank slice
