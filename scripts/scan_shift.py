@@ -55,8 +55,33 @@ def single_output(inst):
     return outputs[0].getNet() if len(outputs) == 1 else None
 
 
-def next_stops(net):
-    """Scan inputs, block scan inputs and ports reached from a net through buffers and inverters."""
+def enable_nets(block):
+    """Nets that carry scan_en unchanged: the port's net and those behind buffers from it."""
+    bterm = block.findBTerm("scan_en")
+    nets = set()
+    pending = [bterm.getNet()] if bterm else []
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in nets:
+            continue
+        nets.add(current.getName())
+        for iterm in current.getITerms():
+            if iterm.isInputSignal() and cell_kind(iterm.getInst()) == "buffer":
+                pending.append(single_output(iterm.getInst()))
+    return nets
+
+
+def enable_gate(inst, pin, enables):
+    """An AND2 whose other input is scan_en passes the chain while scan_en is high, as in shift."""
+    if not inst.getMaster().getName().startswith("AND2") or pin not in ("A", "B"):
+        return False
+    other = inst.findITerm("B" if pin == "A" else "A").getNet()
+    return other is not None and other.getName() in enables
+
+
+def next_stops(net, enables=frozenset()):
+    """Scan inputs, block scan inputs and ports reached from a net through buffers, inverters and
+    the AND gates that pass a chain's end to scan_out while scan_en is high."""
     stops = []
     seen = set()
     pending = [(net, 0)]
@@ -80,6 +105,8 @@ def next_stops(net):
                 stops.append(("block", (inst, bus_index(pin)[1]), inverted))
             elif kind in ("buffer", "inverter"):
                 pending.append((single_output(inst), inverted ^ (kind == "inverter")))
+            elif enable_gate(inst, pin, enables):
+                pending.append((single_output(inst), inverted))
     return [stop for stop in stops if stop[0] != "port" or bus_index(stop[1])[0] == "scan_out"]
 
 
@@ -92,12 +119,13 @@ def trace_block(block):
         width = ports.setdefault(base, {"direction": bterm.getIoType(), "width": 0})
         width["width"] = max(width["width"], (index or 0) + 1)
     chains = []
+    enables = enable_nets(block)
     count = ports.get("scan_in", {"width": 0})["width"]
     for chain in range(count):
         record = {"chain": chain, "flops": 0, "inverted": 0, "blocks": [], "names": [], "error": None}
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
         while True:
-            stops = next_stops(net)
+            stops = next_stops(net, enables)
             if len(stops) != 1:
                 where = record["names"][-1] if record["names"] else f"scan_in[{chain}]"
                 found = ", ".join(stop[0] for stop in stops) or "nothing"
