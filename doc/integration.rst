@@ -11,9 +11,9 @@ that places, clocks, powers and tests it. What is seen at the ports is
 specified in the interface document (nukupuu-l3d interface), and the design
 itself in the specification (nukupuu-l3d specification).
 
-The figures below come from the routed top of run slice-route-3 with the
-routed bank of run bank-route-2, and the clock figures from ``make views`` on
-those databases. They will change with the next build. The design is not
+The figures below come from the release run (release-1: ``make signoff
+RELEASE=1`` from a clean checkout), both levels routed in it, and the clock
+figures from ``make views`` on those databases. The design is not
 signed off, and its open misses are listed in signoff/pending.
 
 Placement
@@ -99,8 +99,8 @@ build/views/l3d_slice_ring_pins.tsv, one row per bit (bit, ``ring_in``
 height, ``ring_out`` height, layer, heights in um), and the script that
 writes it, scripts/ring_pin_order.py, fails when a bit breaks the rule. It is
 first run on tests/cases/ring_pins_offset.def, in which one bit is out of
-line, and must reject it. On slice-route-3 all 288 bits pass, from 90.512 to
-145.616 um on M6.
+line, and must reject it. On the release run (release-1) all 288 bits pass,
+from 160.848 to 215.952 um on M6.
 
 Clock
 =====
@@ -122,8 +122,8 @@ The insertion delay and skew as built are measured across both levels, the
 top's netlist with the bank's netlist in all eight instances and the
 extracted parasitics of both, with no derate. The figures are the arrival of
 the rising edge at each register clock pin, in ps from ``clk``
-(build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, on
-slice-route-3 and bank-route-2).
+(build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, written
+by ``make views`` on the databases of the release run, release-1).
 
 .. list-table::
    :header-rows: 1
@@ -137,46 +137,50 @@ slice-route-3 and bank-route-2).
      - FF mean
    * - Top registers
      - 4,335
-     - 801.8 to 860.4
-     - 833.1
-     - 475.7 to 539.6
-     - 506.5
+     - 600.5 to 669.4
+     - 631.2
+     - 362.9 to 425.3
+     - 397.7
    * - Bank registers, all eight banks
      - 18,144
-     - 591.0 to 766.7
-     - 670.6
-     - 387.4 to 497.5
-     - 420.5
+     - 538.4 to 599.2
+     - 564.4
+     - 346.6 to 400.1
+     - 369.0
    * - SRAM clock pins
      - 72
-     - 593.0 to 795.4
-     - 683.5
-     - 403.5 to 536.7
-     - 451.0
+     - 536.8 to 586.7
+     - 563.6
+     - 368.9 to 413.0
+     - 389.6
    * - Every sink
      - 22,551
-     - 591.0 to 860.4
-     - 701.9
-     - 387.4 to 539.6
-     - 437.2
+     - 536.8 to 669.4
+     - 577.2
+     - 346.6 to 425.3
+     - 374.6
 
-The skew across every sink is 269.4 ps at SS and 152.2 ps at FF. Within the
-top's registers it is 58.6 ps at SS and 63.9 ps at FF, and within one bank
-about 34 ps. The rest is between the levels: each bank's registers run ahead
-of the top's, by 85.2 ps (``u_bank0``) to 227.3 ps (``u_bank7``) in the mean
-at SS and by 31.3 to 106.5 ps at FF. The bank clock pins are reached at 369.5
-to 511.9 ps at SS, measured at the first cells inside the banks. This skew
-causes the setup misses on the broadcast into the banks in flat timing
-(flat-timing-3), and it is open. Every port but the banks' scan chains is
+The skew across every sink is 132.6 ps at SS and 78.7 ps at FF. Within the
+top's registers it is 68.9 ps at SS and 62.4 ps at FF, and within one bank
+39.3 ps at SS and 35.5 ps at FF. The rest is between the levels: each bank's
+registers run ahead of the top's, by 53.9 ps (``u_bank0``) to 75.5 ps
+(``u_bank7``) in the mean at SS and by 17.8 to 35.8 ps at FF.
+The bank clock pins are reached at 306.8 to 324.1 ps at SS and 204.5 to
+220.4 ps at FF, measured at the first cells inside the banks. This skew costs
+setup in capture and hold at the crossings into and out of the banks in flat
+timing (release-1: setup -49.7 ps in capture at SS, hold -7.9 ps at FF), and
+it is open. Every port but the banks' scan chains is
 registered at the top, so the chip meets this skew only at ``scan_in[35:4]``
 and ``scan_out[35:4]``, in shift at 10 ns.
 
 The top's Liberty views carry a minimum and a maximum clock tree path at
-``clk`` (287.3 and 788.7 ps at SS). The minimum is taken at the earliest bank
+``clk`` (236.6 and 608.2 ps at SS). The minimum is taken at the earliest bank
 clock pin and leaves out the bank's own insertion. Both come from the top
-timed with the banks' Liberty views, which puts the top's registers about
-70 ps earlier than the flat timing does. We have not traced that difference,
-so the chip's tree should be balanced against the flat figures above.
+timed with the banks' Liberty views. The clock arrival check compares that
+timing with flat timing: on release-1 the two differ by 15.6 ps on the bank
+registers and 19.1 ps on the SRAMs at SS, against the 10 ps it allows, and the
+difference has not been traced. The chip's tree should be balanced against the
+flat figures above.
 
 Reset
 =====
@@ -259,7 +263,7 @@ Scan is full, with 36 chains: four at the top and four in each bank. Chain
 4 + 4b + c runs from ``scan_in[4+4b+c]`` through chain c of ``u_bank<b>`` to
 ``scan_out[4+4b+c]``. Each chain is stitched by the placement of its flops,
 so its order follows the layout, not the RTL. The map below is from the scan
-shift check on the routed netlists of slice-route-3 and bank-route-2, which
+shift check on the routed netlists of the release run (release-1), which
 traces every chain in the database and shifts a random pattern through all
 36 of them.
 
@@ -276,47 +280,50 @@ traces every chain in the database and shifts a random pattern through all
      - ``scan_in[0]``, ``scan_out[0]``
      - 1,083
      - inverted
-     - ``u_steer/bank_cmd_data[132]`` to ``u_steer/bank_cmd_data[142]``
+     - ``u_maint/u_list/list_line[152]`` to
+       ``u_steer/g_cfg_stage[3].stage_data_q[14]``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 1,084
      - true
-     - ``u_maint/u_history/history_line[53]`` to ``u_return/ret_data[250]``
+     - ``u_maint/g_bank[2].u_sequence/candidate_set[3]`` to
+       ``u_steer/bank_cmd_data[228]``
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 1,084
      - true
-     - ``u_steer/cfg_address[7]`` to ``u_steer/data_q[224]``
+     - ``u_maint/g_bank[6].u_sequence/candidate_set[0]`` to
+       ``u_steer/data_q[231]``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 1,084
      - true
-     - ``u_maint/u_history/running_q[8]`` to
-       ``u_steer/bank_cmd_data[329]``
+     - ``u_maint/u_history/history_line[46]`` to
+       ``u_steer/bank_cmd_data[377]``
    * - 4 + 4b
      - ``scan_in[4+4b]``, ``scan_out[4+4b]``
      - 567
      - inverted
-     - ``u_bank<b>/clear_q`` to ``u_bank<b>/rsp_valid``
+     - ``u_bank<b>/clear_q`` to ``u_bank<b>/mnt_done``
    * - 5 + 4b
      - ``scan_in[5+4b]``, ``scan_out[5+4b]``
      - 567
      - inverted
-     - ``u_bank<b>/demand_read_s2`` to ``u_bank<b>/maint_read_s1``
+     - ``u_bank<b>/maint_read_s2`` to ``u_bank<b>/demand_read_s2``
    * - 6 + 4b
      - ``scan_in[6+4b]``, ``scan_out[6+4b]``
      - 567
      - inverted
-     - ``u_bank<b>/rsp_status[1]`` to ``u_bank<b>/compare_s2``
+     - ``u_bank<b>/rsp_data[359]`` to ``u_bank<b>/expect_s2[1]``
    * - 7 + 4b
      - ``scan_in[7+4b]``, ``scan_out[7+4b]``
      - 567
      - inverted
-     - ``u_bank<b>/rd_q[433]`` to ``u_bank<b>/rd_q[524]``
+     - ``u_bank<b>/rd_q[310]`` to ``u_bank<b>/rd_q[570]``
 
 The flops are named above by the register bit they hold. In the netlists the
 instance names carry the suffix of synthesis (for example
-``u_steer/bank_cmd_data\[132\]$_DFF_P_``). The top has 4,335 scan flops and
+``u_steer/bank_cmd_data\[228\]$_DFF_P_``). The top has 4,335 scan flops and
 each bank 2,268, 22,479 in all. An inverted
 chain gives at ``scan_out`` the complement of the bit that entered at
 ``scan_in``, because its flops pass the data on through their inverting
@@ -389,11 +396,12 @@ Power
 =====
 
 The slice has one supply, VDD, and its ground, VSS. The top's M8 and M9
-meshes are straps of 1.6 um at a 10.8 um pitch for each net, and the chip
-connects to the 43 M9 straps of each net. We assume the chip's bumps feed each
-rail at a 50 um pitch, with the VSS bumps offset from the VDD bumps by 25 um
-in x and y, which gives 54 feed points a rail on the die (nukupuu-l3d
-specification, Power grid and IR drop).
+meshes are straps of 2.0 um at a 6.0 um pitch, VSS and VDD alternating, and
+the chip connects to the M9 straps. We assume the chip's bumps feed each rail
+at a 50 um pitch, with the VSS bumps offset from the VDD bumps by 25 um in x
+and y, each bump through a 20 x 20 um pad; sign-off feeds each rail at the
+points on the M9 straps under those pads, 720 for VDD and 693 for VSS
+(scripts/feed_points.py; nukupuu-l3d specification, Power grid and IR drop).
 
 The static drop limit of 2.5% of the 0.63 V supply at SS is shared between
 the levels, because their drops add.
@@ -409,24 +417,23 @@ the levels, because their drops add.
    * - Bank
      - 1.0%
      - its M5 supply pins
-     - 0.48% on VDD, 0.31% on VSS (bank-signoff-3)
+     - 0.37% on VDD, 0.29% on VSS (release-1, bank-signoff-8)
    * - Top
      - 1.5%
      - the M9 feed points
-     - 11.78% on VDD, 12.92% on VSS at the 54 feed points a rail (slice-ir-1);
-       3.46% and 3.88% when fed over the whole M9 straps (slice-route-3)
+     - 0.82% on VDD, 0.87% on VSS at the feed points (release-1,
+       slice-signoff-4)
    * - Sum
      - 2.5%
      -
      -
 
-The top's drop misses its share by far and is open. The drop lies at the
-banks' supply pins, not in the spine, and the grid needs more metal on M8 and
-M9 and more cuts down to the banks' M5 pins.
+Both levels meet their shares. The top's worst drop, 5.2 mV on VDD and 5.5 mV
+on VSS, lies at a bank clock buffer near the east edge.
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
-with extracted parasitics, is 496.1 mW (slice-signoff-2), of which each bank
-counts 58.95 mW (bank-signoff-3). Each bank's figure holds 31.5 mW for its
+with extracted parasitics, is 497.0 mW (release-1, slice-signoff-4), of which
+each bank counts 59.04 mW (bank-signoff-8). Each bank's figure holds 31.5 mW for its
 nine SRAMs at 3.5 mW each, so 252 mW of the slice's power is the SRAMs' share.
 
 Views
@@ -488,9 +495,9 @@ Estimates
 These figures rest on the abstract, typical-only SRAM model and are
 estimates:
 
-- SRAM-pin setup slack in ``func`` at SS, +77.3 ps in the routed bank and
-  +86.4 ps flat on all 72 macros (bank-route-2, flat-timing-3)
-- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 496.1 mW, and every
+- SRAM-pin setup slack in ``func`` at SS, -14.9 ps in the routed bank against
+  the 25 ps asked for (release-1, ``make sram-pins``)
+- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.0 mW, and every
   IR drop figure above, since each includes it
 - the SRAM timing at SS and FF, where the typical view serves both corners
   with a 10% derate (clock to output 218 ps, timed as 240 ps), and with it

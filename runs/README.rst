@@ -250,6 +250,34 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 211 after the last iteration
      - 5 router violations, LVS 1 short
      - 15,513
+   * - bank-route-6
+     - l3d_bank
+     - GDS from bank-route-5's placement, partial sign-off (slack, electrical, routing, LVS); not adopted
+     - -41.6 (extracted, func); -47.9 (mbist, capture)
+     - -0.158 (extracted, func, 7 endpoints)
+     - -5.0 (FF, 2 endpoints)
+     - 318 after the last iteration
+     - 14 router violations, LVS 2 shorts
+     - 15,513
+   * - release-1 (bank)
+     - l3d_bank
+     - GDS from a clean clone by ``make signoff RELEASE=1``; bank-signoff-8 (recorded, OPEN) and bank-release-1
+       (FAIL); the same database as bank-route-5
+     - -14.9 (extracted, func, mbist and capture)
+     - -0.016 (extracted, func, 2 endpoints)
+     - +1.3 (none missed)
+     - 211 after the last iteration
+     - 5 router violations, LVS 1 short
+     - 15,513
+   * - release-1 (top)
+     - l3d_slice
+     - GDS in the same run (slice-route-5 carried through), its sign-off runs, checks, flat timing, clock arrivals
+     - -62.0 (extracted, func, 81 endpoints); flat -29.2 (func), -49.7 (capture)
+     - -1.205 (extracted, func)
+     - -2.6 (FF, 2 endpoints); flat -7.9
+     - 0
+     - 0 router violations after five passes, LVS clean
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -265,4 +293,5 @@ slice-place-4.rst (ring pins, column repeaters and unit fences judged by trial g
 new feed model and split bank pins on slice-grid-1's database), slice-route-4.rst (the top on the new flow, its
 checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), bank-route-4.rst (with
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
-global route).
+global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
+sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted).
