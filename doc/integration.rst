@@ -422,7 +422,7 @@ the levels, because their drops add.
      - 1.5%
      - the M9 feed points
      - 0.82% on VDD, 0.87% on VSS at the feed points (release-1,
-       slice-signoff-4)
+       slice-signoff-5)
    * - Sum
      - 2.5%
      -
@@ -432,7 +432,7 @@ Both levels meet their shares. The top's worst drop, 5.2 mV on VDD and 5.5 mV
 on VSS, lies at a bank clock buffer near the east edge.
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
-with extracted parasitics, is 497.0 mW (release-1, slice-signoff-4), of which
+with extracted parasitics, is 497.0 mW (release-1, slice-signoff-5), of which
 each bank counts 59.04 mW (bank-signoff-8). Each bank's figure holds 31.5 mW for its
 nine SRAMs at 3.5 mW each, so 252 mW of the slice's power is the SRAMs' share.
 

@@ -36,7 +36,20 @@ slice-signoff-4 failed IR drop and clocks only because their pending rows no lon
 groups pass on this top (the command asks for the rows to be removed). slice-release-1 also failed record, since
 runs/signoff.csv still held slice-route-4's figures when it compared them. The pending rows were brought up to date
 from this run (commit f6dde63), and the top's two runs were made again on the same databases in the same clone
-(slice-signoff-5 and slice-release-2, below).
+(``make RELEASE=1 -j2 signoff-slice``), with the same figures:
+
+.. code-block:: text
+
+   slice-signoff-5 (--record)  SIGNOFF OPEN               25      slack, electrical, levels
+   slice-release-2 (--release) SIGNOFF FAIL               26      slack, electrical, levels
+
+slice-signoff-5 wrote the top's figures to runs/signoff.csv (the bank's rows, from bank-signoff-8, are the same as
+bank-signoff-7's). Its bench figures: 100% of 724 lines and 256 of 257 branches (99.6%, against 90%; one exclusion of 2
+points, the statistics counters' hold arm). The branch left is the read of a per-macro MBIST result word while
+the MBIST clears its results (rtl/l3d_config.sv, the ``mbist_clearing`` arm of the macro word read); the coverage
+run on the frozen RTL had covered all 257; why this run missed it was not traced, and no test yet reads a macro
+word during the clearing on purpose, mutants 30 of 30 and 19 of 20 in
+control logic, the survivor the reset of ``read_q`` in ``l3d_steer``.
 
 .. code-block:: text
 

@@ -34,10 +34,13 @@ comes from that run unless its row names another. Its verdicts:
   global route), LVS (one short of an SRAM write enable to VDD), slack (setup -14.9 ps at SS on two SRAM write-data
   pins behind the encoder, an estimate on the typical-only SRAM view; hold +1.3 ps) and electrical (77 slew misses
   at SS on one leaf of the scan enable's tree, and the `scan_out` ports without a buffer).
-- `l3d_slice`: slack (setup -62.0 ps at SS on 81 endpoints, hold -2.6 ps at FF on 2), electrical (104 slew misses
-  at SS, the `scan_out` ports without a buffer) and levels (the bank is not PASS) are open. IR drop (0.82% VDD,
+- `l3d_slice`: SIGNOFF OPEN in the recorded run (slice-signoff-5), 25 checks passed; SIGNOFF FAIL under the
+  release bars (slice-release-2). Open: slack (setup -62.0 ps at SS on 81 endpoints, hold -2.6 ps at FF on 2),
+  electrical (104 slew misses at SS, the `scan_out` ports without a buffer) and levels (the bank is not PASS). IR drop (0.82% VDD,
   0.87% VSS against 1.5%), clocks (57.6 ps of clock slew, 31.8 ps of port skew), routing (no violation), LVS, DRC
-  and the other groups pass. The verdicts of the top's runs are in runs/release-1.rst.
+  and the other groups pass. The first pair of top runs failed IR drop and clocks only on pending rows that had
+  nothing left under them; with the rows brought up to date, the pair was run again on the same databases
+  (runs/release-1.rst).
 - The project's checks on the release databases: floorplan and scan, four-state reset, MBIST on the routed netlists
   (10,501 cycles), SLVT share and scan shift pass (the scan shift after a fix to its own trace, run by hand on the
   same databases); SRAM-pin slack (-14.9 ps against 25 ps, an estimate), flat timing (setup -49.7 ps in capture at
@@ -53,12 +56,12 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), release-1 |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (routed bank), `make mbist-netlist` (routed top with eight routed banks, zero delay), release-1 |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and the same netlists, release-1 |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice passes, with one control survivor (the reset of `read_q` in `l3d_steer`) | bank-signoff-8, slice-signoff-4 (release-1) |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice: the group passes (figures in slice-signoff-5) | bank-signoff-8, slice-signoff-4 (release-1) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-8, slice-signoff-5 (release-1) |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines, 256 of 257 branches (one exclusion of 2 points; the branch left, a macro word read during the MBIST clearing, was covered on the frozen RTL) | bank-signoff-8, slice-signoff-5 (release-1) |
 | Bank setup slack at SS, extracted | not negative | -14.9 ps (func, mbist and capture, `flip_q` to an SRAM write-data pin), 2 endpoints, an estimate on the typical-only SRAM view | bank-signoff-8 (release-1) |
 | Bank hold slack at FF | not negative | +1.3 ps, none missed | bank-signoff-8 (release-1) |
-| Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -49.7 ps in capture | slice-signoff-4, `make flat-timing` (release-1) |
-| Top hold slack at FF | not negative | -2.6 ps (`u_bank5` to `u_return`), 2 endpoints; flat -7.9 ps at FF, -5.7 ps at SS | slice-signoff-4, `make flat-timing` (release-1) |
+| Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -49.7 ps in capture | slice-signoff-5, `make flat-timing` (release-1) |
+| Top hold slack at FF | not negative | -2.6 ps (`u_bank5` to `u_return`), 2 endpoints; flat -7.9 ps at FF, -5.7 ps at SS | slice-signoff-5, `make flat-timing` (release-1) |
 | SRAM-pin setup slack in func at SS | at least 25 ps | -14.9 ps at `g_macro[2]` `wd_in[43]`, 9 of 666 pins under 25 ps, an estimate on the typical-only SRAM view | `make sram-pins` (release-1) |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the routed netlist | `make scan-bank` (release-1) |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the routed netlists, 22,479 flops | `scripts/scan_shift.py` on the release-1 databases, after the fix to its trace |
@@ -66,10 +69,10 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
 | Bank routing | no overflow, no violations | 211 overflow in the final congestion report; 5 router violations, one LVS short | bank-signoff-8 (release-1) |
 | Top routing | no overflow | no overflow, no router violation after five passes, LVS clean | release-1 |
-| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-4 (release-1) |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37% VDD, 0.29% VSS; top 0.82% VDD, 0.87% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-8, slice-signoff-4 (release-1) |
-| Top clocks | 60 ps clock slew, 50 ps port skew | 57.6 ps at TT; port skew 31.8 ps at SS, 26.0 ps at FF | slice-signoff-4 (release-1) |
-| Power | none set | bank 59.04 mW; top 497.0 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-8, slice-signoff-4 (release-1) |
+| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-5 (release-1) |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37% VDD, 0.29% VSS; top 0.82% VDD, 0.87% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-8, slice-signoff-5 (release-1) |
+| Top clocks | 60 ps clock slew, 50 ps port skew | 57.6 ps at TT; port skew 31.8 ps at SS, 26.0 ps at FF | slice-signoff-5 (release-1) |
+| Power | none set | bank 59.04 mW; top 497.0 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-8, slice-signoff-5 (release-1) |
 | Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 16,954 routed without taps, fill and decap | release-1 |
 | Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,748 routed without taps, fill and decap | release-1 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
