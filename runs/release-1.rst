@@ -116,3 +116,13 @@ The bank's registers run ahead of the top's by 80 ps at SS and 35 ps at FF, and 
 
 Run times: bank to GDS 32 minutes; top to GDS 1 hour 36 minutes after its placement; the top's sign-off 51 minutes
 (most of it DRC); the checks about 15 minutes; the whole run 3 hours 17 minutes.
+
+Hand-off views
+--------------
+
+``make -j2 views`` ran in the same clone on the release databases (about 5 minutes) and wrote every file that the
+integration notes list (nukupuu-l3d integration notes, Views). Its own checks passed: the ring pin order (288 bits,
+``ring_in`` and ``ring_out`` at one height each, 160.848 to 215.952 um on M6) and the GDS merge (the bank cell in the
+top's GDS holds the same 222,017 shapes and 268,249 instances as the bank's own GDS). The clock insertion in the
+integration notes comes from its clock reports. The layout pictures in runs/ were drawn by ``make pictures`` in the
+same clone.
