@@ -55,6 +55,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_fault",
+      "+test=mbist_clear",
       "+test=ecc",
       "+test=history",
       "+test=races",

@@ -1283,6 +1283,10 @@ against its own model of this specification. It has one run for each plusarg
        macros at once: MBIST fails on those macros alone, each with its first
        failing address (also for a cell that fails last at address 255), and
        the next start clears every flag
+   * - mbist_clear
+     - stuck cells in a data macro and a check-bit macro fail a test, and the
+       next start clears MBIST_FAIL_LO, MBIST_FAIL_HI and every MBIST_MACRO
+       word for the requests right behind it
    * - ecc
      - injected single flips on every position class, bursts, double flips,
        poisoned FILLs with and without flips, ones then zeros on one line, and

@@ -842,6 +842,55 @@ package l3d_tb_tests_pkg;
       check_counters();
     endtask
 
+    // A start after a failed test clears every result for the very next request
+    task test_mbist_clear();
+      stuck_cell_t cells [$];
+      bit [71:0] failing;
+      int unsigned serial;
+      bit [63:0] value;
+      bit [2:0] status;
+      ready_mode = READY_ALWAYS;
+      cells = '{'{FAULT_BANK, FAULT_MACRO, FAULT_BIT, FAULT_VALUE}, '{7, 8, 63, 1'b1}};
+      failing = '0;
+      foreach (cells[index]) failing[9 * cells[index].bank + cells[index].macro] = 1'b1;
+      plant_faults(cells);
+      power_on_reset();
+
+      // Failing test
+      send_cfg_write(REG_MBIST_CTRL, 64'h1);
+      idle(MBIST_MIN_CYCLES);
+      value = '0;
+      for (int poll = 0; poll < 200 && !value[1]; poll++) begin
+        capture_cfg(REG_MBIST_CTRL, serial);
+        wait_capture(serial, value, status);
+      end
+      wait_quiet();
+      mbist_active = 1'b0;
+      board.mbist_finished();
+      if (!value[1]) begin
+        board.fail(cycle, $sformatf("MBIST with stuck cells in macros %0h did not finish", failing));
+        return;
+      end
+      check_cfg(REG_MBIST_CTRL, 64'h6);
+      check_cfg(REG_MBIST_FAIL_LO, failing[63:0]);
+      check_cfg(REG_MBIST_FAIL_HI, {56'd0, failing[71:64]});
+      for (int index = 0; index < 72; index++) begin
+        check_cfg(REG_MBIST_MACRO + index, failing[index] ? 64'h100 : 64'h0);
+      end
+
+      // Next start, read back to back behind it. The cells are removed first so that the new
+      // test cannot set a flag again while these reads pass.
+      remove_faults();
+      send_cfg_write(REG_MBIST_CTRL, 64'h1);
+      check_cfg(REG_MBIST_MACRO + 71, 64'h0);
+      check_cfg(REG_MBIST_FAIL_LO, 64'h0);
+      check_cfg(REG_MBIST_MACRO + 9 * FAULT_BANK + FAULT_MACRO, 64'h0);
+      check_cfg(REG_MBIST_FAIL_HI, 64'h0);
+      check_cfg(REG_MBIST_CTRL, 64'h1);
+      check_cfg(REG_STATUS, 64'h10);
+      for (int index = 0; index < 72; index++) check_cfg(REG_MBIST_MACRO + index, 64'h0);
+    endtask
+
     task test_ecc();
       int file;
       int fields;
@@ -1871,6 +1920,7 @@ package l3d_tb_tests_pkg;
         "workload": test_workload();
         "mbist": test_mbist(1'b0);
         "mbist_fault": test_mbist(1'b1);
+        "mbist_clear": test_mbist_clear();
         "ecc": test_ecc();
         "history": test_history();
         "races": test_races();
