@@ -12,14 +12,18 @@ BANK_WORK := $(BUILD)/l3d_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/l3d_bank/base
 SLICE_WORK := $(BUILD)/l3d_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
-# The ECO stage on the routed top (flow/slice/eco.tcl) writes a flow variant of its own. It is not the
-# top's product: its first run ended worse than the routed top at global route (runs/slice-eco-1.rst).
-SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
+# Each routed level then goes through the ECO stage (flow/eco.tcl) in a flow variant of its own, whose
+# 6_final files are the level's product.
+BANK_FINAL := $(BANK_WORK)/results/asap7/l3d_bank/eco
+SLICE_FINAL := $(SLICE_WORK)/results/asap7/l3d_slice/eco
 
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
-SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco \
-                 DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
+BANK_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco \
+                DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
+SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(SLICE_ROUTE_CORES) FLOW_VARIANT=eco \
+                 DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK) \
+                 BANK_VIEWS=$(ROOT)/$(BANK_FINAL) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef
 
 # BANK VIEWS
 # The top is synthesized and placed against views of the placed bank, written as soon as the bank is
@@ -29,10 +33,11 @@ BANK_PLACED_VIEWS := $(BANK_WORK)/placed_views
 VIEW_FILES = l3d_bank.lef l3d_bank_slow.lib l3d_bank_typical.lib l3d_bank_fast.lib
 BANK_PLACED_VIEW_FILES = $(addprefix $(BANK_PLACED_VIEWS)/,$(VIEW_FILES))
 BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,$(VIEW_FILES))
+BANK_FINAL_VIEWS = $(addprefix $(BANK_FINAL)/,$(VIEW_FILES))
 
 
 .PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views bank-placed-views \
-        slice-synth slice-place slice slice-eco pictures clean FORCE signoff signoff-bank signoff-slice checks \
+        bank-route slice-synth slice-place slice-route slice pictures clean FORCE signoff signoff-bank signoff-slice checks \
         signoff-bank-record signoff-bank-release signoff-slice-record signoff-slice-release \
         reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins slvt-share
 
@@ -46,8 +51,9 @@ $(BUILD)/stamps/%.sha: FORCE
 STAMP_rtl = $(sort $(wildcard rtl/*.sv))
 STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(sort $(wildcard rtl/l3d_ecc_*.sv rtl/l3d_bank*.sv))
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
-STAMP_slice_flow = $(filter-out flow/slice/eco.tcl flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
-STAMP_slice_eco = flow/slice/eco.tcl
+STAMP_slice_flow = $(filter-out flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
+STAMP_bank_eco = flow/eco.tcl
+STAMP_slice_eco = flow/eco.tcl flow/eco_slice.tcl
 
 # CI
 ci:
@@ -90,7 +96,34 @@ floorplan-check: $(BANK_RESULTS)/3_place.odb
 $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/3_place.odb
 	$(BANK_ORFS) finish
 
-bank: $(BANK_RESULTS)/6_final.odb
+bank-route: $(BANK_RESULTS)/6_final.odb
+
+# ECO stage. The tool reads its script as it goes, so it runs a copy. The flow's run target pipes the
+# tool through tee, so the result's presence is what tells that the script finished.
+define eco_inputs
+rm -rf $(1) && mkdir -p $(1)
+cp flow/eco.tcl $(1)/6_0_eco.tcl
+cp $(2)/6_final.odb $(1)/6_0_eco_in.odb
+cp $(2)/6_final.sdc $(1)/6_0_eco_in.sdc
+cp $(2)/6_final.spef $(1)/6_0_eco_in.spef
+endef
+
+define eco_outputs
+test -f $(1)/6_1_fill.odb
+cp $(1)/6_1_fill.sdc $(1)/6_final.sdc
+$(2) do-6_report do-gds
+test -f $(1)/6_final.gds
+endef
+
+$(BANK_FINAL)/6_final.odb: $(BANK_RESULTS)/6_final.odb $(BUILD)/stamps/bank_eco.sha
+	$(call eco_inputs,$(BANK_FINAL),$(BANK_RESULTS))
+	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_bank_flow.sdc \
+	L3D_ECO_MARKERS=$(ROOT)/$(BANK_WORK)/reports/asap7/l3d_bank/base/5_route_drc.rpt \
+	L3D_ECO_SLEW_MARGIN=35 L3D_ECO_SETUP_MARGIN=30 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=10 \
+	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(BANK_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_outputs,$(BANK_FINAL),$(BANK_ECO_ORFS))
+
+bank: $(BANK_FINAL)/6_final.odb
 
 # Each timing view is written in a session of its own (views_timing.tcl).
 $(BANK_PLACED_VIEWS)/l3d_bank.lef: $(BANK_RESULTS)/3_place.odb
@@ -103,17 +136,23 @@ $(BANK_PLACED_VIEWS)/l3d_bank_%.lib: $(BANK_RESULTS)/3_place.odb
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 L3D_CONSTRAINTS=$(ROOT)/flow/constraints \
 	openroad -exit -no_init flow/bank/views_timing.tcl > $(BANK_PLACED_VIEWS)/views_$*.log 2>&1
 
-$(BANK_RESULTS)/l3d_bank.lef: $(BANK_RESULTS)/6_final.odb
-	BANK_ODB=$< BANK_LEF=$@ openroad -exit -no_init flow/bank/views_abstract.tcl > $(BANK_RESULTS)/views_abstract.log 2>&1
+# The views of the routed bank, and those of the final bank after its ECO.
+define routed_bank_views
+$(1)/l3d_bank.lef: $(1)/6_final.odb
+	BANK_ODB=$$< BANK_LEF=$$@ openroad -exit -no_init flow/bank/views_abstract.tcl > $(1)/views_abstract.log 2>&1
 
-$(BANK_RESULTS)/l3d_bank_%.lib: $(BANK_RESULTS)/6_final.odb
-	BANK_ODB=$< BANK_SPEF=$(BANK_RESULTS)/6_final.spef BANK_LIB=$@ VIEW_CORNER=$* \
+$(1)/l3d_bank_%.lib: $(1)/6_final.odb
+	BANK_ODB=$$< BANK_SPEF=$(1)/6_final.spef BANK_LIB=$$@ VIEW_CORNER=$$* \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 L3D_CONSTRAINTS=$(ROOT)/flow/constraints \
-	openroad -exit -no_init flow/bank/views_timing.tcl > $(BANK_RESULTS)/views_$*.log 2>&1
+	openroad -exit -no_init flow/bank/views_timing.tcl > $(1)/views_$$*.log 2>&1
+endef
+
+$(eval $(call routed_bank_views,$(BANK_RESULTS)))
+$(eval $(call routed_bank_views,$(BANK_FINAL)))
 
 bank-placed-views: $(BANK_PLACED_VIEW_FILES)
 
-bank-views: $(BANK_VIEWS)
+bank-views: $(BANK_VIEWS) $(BANK_FINAL_VIEWS)
 
 # TOP
 # The top's synthesis stage reads the bank's abstract too.
@@ -138,22 +177,20 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/3_place.odb $(BANK_VIEWS)
 	rm -f $(SLICE_RESULTS)/[4-6]_*
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef finish
 
-slice: $(SLICE_RESULTS)/6_final.odb
+slice-route: $(SLICE_RESULTS)/6_final.odb
 
-# ECO on the routed top. The flow's run target pipes the tool through tee, so the result's presence is
-# what tells that the script finished.
-$(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BUILD)/stamps/slice_eco.sha
-	mkdir -p $(SLICE_ECO)
-	rm -f $(SLICE_ECO)/6_1_fill.odb $(SLICE_ECO)/6_final.odb
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO)/6_0_eco_in.odb
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_0_eco_in.sdc
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO)/6_0_eco_in.spef
-	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(SLICE_ECO)/6_1_fill.odb
-	$(SLICE_ECO_ORFS) do-6_report do-gds
-	test -f $(SLICE_ECO)/6_final.gds
+# The top is routed against the views of the bank as routed, and its ECO reads those of the final bank.
+# The ECO leaves the bank's clock tree and pins as they were.
+$(SLICE_FINAL)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
+	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
+	$(call eco_inputs,$(SLICE_FINAL),$(SLICE_RESULTS))
+	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl \
+	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
+	L3D_ECO_SLEW_MARGIN=30 L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_outputs,$(SLICE_FINAL),$(SLICE_ECO_ORFS))
 
-slice-eco: $(SLICE_ECO)/6_final.odb
+slice: $(SLICE_FINAL)/6_final.odb
 
 # EARLY SIGN-OFF
 early: $(BANK_RESULTS)/3_place.odb $(SLICE_RESULTS)/1_2_yosys.v
@@ -190,29 +227,29 @@ slvt-share-placed: $(BANK_RESULTS)/3_place.odb
 	! openroad -exit -no_init -python scripts/slvt_share.py tests/cases/slvt_heavy.def > $(BUILD)/ci/slvt-bad.log 2>&1
 	openroad -exit -no_init -python scripts/slvt_share.py $(BANK_RESULTS)/3_place.odb
 
-FLAT_TOP ?= $(SLICE_RESULTS)/6_final.v
-FLAT_BANK ?= $(BANK_RESULTS)/6_final.v
+FLAT_TOP ?= $(SLICE_FINAL)/6_final.v
+FLAT_BANK ?= $(BANK_FINAL)/6_final.v
 
-flat-timing: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
+flat-timing: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 	mkdir -p $(BUILD)/flat
 	! FLAT_MODES=func FLAT_CORNERS=SS FLAT_EXTRA_SDC=tests/cases/clock_uncertainty_900.sdc \
 	  scripts/flat_timing.sh $(BUILD)/flat/bad $(FLAT_TOP) $(FLAT_BANK) > $(BUILD)/flat/bad.log 2>&1
 	scripts/flat_timing.sh $(BUILD)/flat/all $(FLAT_TOP) $(FLAT_BANK)
 
-sram-pins: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
+sram-pins: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 	mkdir -p $(BUILD)/flat
-	! SRAM_DATABASE=$(BANK_RESULTS)/6_final.odb SRAM_SPEF=$(BANK_RESULTS)/6_final.spef \
+	! SRAM_DATABASE=$(BANK_FINAL)/6_final.odb SRAM_SPEF=$(BANK_FINAL)/6_final.spef \
 	  SRAM_EXTRA_SDC=tests/cases/clock_uncertainty_900.sdc \
 	  openroad -threads 2 -exit -no_init scripts/sram_pin_slack.tcl > $(BUILD)/flat/sram-bad.log 2>&1
-	SRAM_DATABASE=$(BANK_RESULTS)/6_final.odb SRAM_SPEF=$(BANK_RESULTS)/6_final.spef \
+	SRAM_DATABASE=$(BANK_FINAL)/6_final.odb SRAM_SPEF=$(BANK_FINAL)/6_final.spef \
 	  openroad -threads 2 -exit -no_init scripts/sram_pin_slack.tcl
 	scripts/flat_timing.sh --sram-pins $(BUILD)/flat/sram $(FLAT_TOP) $(FLAT_BANK)
 
-slvt-share: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
+slvt-share: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 	mkdir -p $(BUILD)/ci
 	! openroad -exit -no_init -python scripts/slvt_share.py tests/cases/slvt_heavy.def > $(BUILD)/ci/slvt-bad.log 2>&1
-	openroad -exit -no_init -python scripts/slvt_share.py $(BANK_RESULTS)/6_final.odb
-	openroad -exit -no_init -python scripts/slvt_share.py $(SLICE_RESULTS)/6_final.odb
+	openroad -exit -no_init -python scripts/slvt_share.py $(BANK_FINAL)/6_final.odb
+	openroad -exit -no_init -python scripts/slvt_share.py $(SLICE_FINAL)/6_final.odb
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, then the project's own checks on
@@ -273,10 +310,10 @@ $(eval $(call picture,l3d_bank,540,650))
 $(eval $(call picture,l3d_slice,900,590))
 
 # The routed bank, drawn from its GDS with the layer colours of KLayout.
-runs/l3d_bank_routed.png: $(BANK_RESULTS)/6_final.gds scripts/picture_gds.py
+runs/l3d_bank_routed.png: $(BANK_FINAL)/6_final.gds scripts/picture_gds.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=540 -rd height=720 -r scripts/picture_gds.py
 
-runs/l3d_slice_routed.png: $(SLICE_RESULTS)/6_final.gds scripts/picture_gds.py
+runs/l3d_slice_routed.png: $(SLICE_FINAL)/6_final.gds scripts/picture_gds.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd width=900 -rd height=726 -r scripts/picture_gds.py
 
 pictures: runs/l3d_bank_placed.png runs/l3d_slice_placed.png runs/l3d_bank_routed.png runs/l3d_slice_routed.png

@@ -3,8 +3,8 @@ design = "designs/l3d_bank.json"
 
 [files]
 synth = "build/l3d_bank/results/asap7/l3d_bank/base/1_2_yosys.v"
-odb = "build/l3d_bank/results/asap7/l3d_bank/base/6_final.odb"
-gds = "build/l3d_bank/results/asap7/l3d_bank/base/6_final.gds"
+odb = "build/l3d_bank/results/asap7/l3d_bank/eco/6_final.odb"
+gds = "build/l3d_bank/results/asap7/l3d_bank/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/l3d_slice/results/asap7/l3d_slice/base/1_2_yosys.v"
-odb = "build/l3d_slice/results/asap7/l3d_slice/base/6_final.odb"
-gds = "build/l3d_slice/results/asap7/l3d_slice/base/6_final.gds"
+odb = "build/l3d_slice/results/asap7/l3d_slice/eco/6_final.odb"
+gds = "build/l3d_slice/results/asap7/l3d_slice/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -30,12 +30,12 @@ sdc = ["flow/constraints/l3d_slice.sdc", "flow/constraints/l3d_slice_scan.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# The bank's views come from its routed database (make signoff-slice).
+# The bank's views come from its final database, after its ECO (make signoff-slice).
 [[macro]]
 name = "l3d_bank"
-lef = "build/l3d_bank/results/asap7/l3d_bank/base/l3d_bank.lef"
-gds = "build/l3d_bank/results/asap7/l3d_bank/base/6_final.gds"
-lib = { slow = "build/l3d_bank/results/asap7/l3d_bank/base/l3d_bank_slow.lib", typical = "build/l3d_bank/results/asap7/l3d_bank/base/l3d_bank_typical.lib", fast = "build/l3d_bank/results/asap7/l3d_bank/base/l3d_bank_fast.lib" }
+lef = "build/l3d_bank/results/asap7/l3d_bank/eco/l3d_bank.lef"
+gds = "build/l3d_bank/results/asap7/l3d_bank/eco/6_final.gds"
+lib = { slow = "build/l3d_bank/results/asap7/l3d_bank/eco/l3d_bank_slow.lib", typical = "build/l3d_bank/results/asap7/l3d_bank/eco/l3d_bank_typical.lib", fast = "build/l3d_bank/results/asap7/l3d_bank/eco/l3d_bank_fast.lib" }
 
 # RESET
 [[crossing]]

@@ -1,0 +1,332 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc eco_log {text} {
+  puts [format "ECO %5d s: %s" [expr {[clock seconds] - $::start}] $text]
+}
+
+# CONSTRAINTS
+# The level's flow constraints, with the port budgets measured against the built tree.
+set ::clock_tree_built 1
+source $::env(L3D_ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
+# PARASITICS
+# The repairs read the routed level's own extraction at both corners.
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
+  }
+}
+read_extraction
+
+proc eco_report {label} {
+  eco_log [format "%s: setup %.1f ps (TNS %.1f ns, %d endpoints), hold %.1f ps (%d endpoints), %d slew, %d capacitance violations" \
+    $label [worst_slack -max] [expr {[total_negative_slack -max] / 1000.0}] [sta::endpoint_violation_count max] \
+    [worst_slack -min] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report "routed"
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+# BEFORE
+# Each instance's cell and place, and each net's pins, to find what the ECO changes.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental -allow_congestion
+
+# LEVEL CHANGES
+if {[env_var_exists_and_non_empty L3D_ECO_LEVEL_TCL]} {
+  source $::env(L3D_ECO_LEVEL_TCL)
+}
+
+# PORT BUFFER CHAINS
+# Delay cells between a port and its first logic cell become plain buffers. Hold repair below puts
+# back the delay that the fast corner needs, and the wire repeaters that repair took from the delay
+# cells (HB1 at req_data[1], 97 ps for 3 fF, release-1) go.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set chain {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    while {[llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {![is_buffer $inst]} break
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} break
+    }
+  } else {
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 1} break
+      set inst [$driver getInst]
+      if {![is_buffer $inst]} break
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+  }
+  foreach inst $chain {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      replace_cell [$inst getName] BUFx2_ASAP7_75t_R
+      incr swapped
+    }
+  }
+}
+eco_log "$swapped delay cells in port buffer chains made plain buffers"
+
+# PORT CELLS AT THE PINS
+# The first cell behind an input port, and the buffer ahead of an output port, move to the pin when
+# they sit more than 20 um from it and the pin is clear of the macros, so that the port's own driver
+# or load sees a short wire.
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc pin_site {master bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core xMin]), [$::core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$::core yMin]), [$::core yMax] - [$master getHeight])}]
+  foreach macro $::macro_boxes {
+    lassign $macro x1 y1 x2 y2
+    if {$x + [$master getWidth] > $x1 && $x < $x2 && $y + [$master getHeight] > $y1 && $y < $y2} {
+      return {}
+    }
+  }
+  return [list $x $y]
+}
+proc place_at_pin {inst bterm} {
+  set site [pin_site [$inst getMaster] $bterm]
+  if {$site eq ""} {
+    return 0
+  }
+  lassign $site x y
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs($inst_x - $x) + abs($inst_y - $y) <= $::reach} {
+    return 0
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[is_buffer $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    incr moved [place_at_pin $inst $bterm]
+  }
+}
+eco_log "$moved port buffers moved to their pins"
+
+# OUTPUT PORT BUFFERS
+# An output port whose net has another load, or no buffer as its driver, gets a buffer of its own at
+# the port, or at its driver where the port lies over a macro. The chains' scan_out ports come straight
+# from a flop or a scan-enable gate.
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set added_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_master "eco_port_$name"]
+  set port_net [odb::dbNet_create $block "eco_port_$name"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm A] connect $net
+  set site [pin_site $port_master $bterm]
+  if {$site eq "" && $driver ne "NULL"} {
+    set site [[$driver getInst] getLocation]
+  }
+  $buffer setLocation {*}$site
+  $buffer setPlacementStatus PLACED
+  incr added_ports
+  puts "[$bterm getName]: [$buffer getName] after [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+}
+global_connect
+eco_log "$added_ports output ports given a buffer"
+
+# ESTIMATES OF CHANGED NETS
+# Every net is estimated from its placement and the extraction is read again over that, so that the
+# nets changed above, and those that the repairs change, are estimated from their placement and not as
+# a wire load (EST-0027). The nets changed above then get their estimate back.
+estimate_parasitics -placement
+read_extraction
+proc placed_as_before {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before_cells $name]
+                && [lrange [dict get $::before_cells $name] 1 2] eq [$inst getLocation]}]
+}
+set estimated 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {![placed_as_before [$iterm getInst]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    foreach sta_net [get_nets -quiet $name] {
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+}
+sta::delays_invalid
+eco_log "$estimated changed nets estimated from their placement"
+eco_report "port buffers"
+
+# REPAIRS
+# Slew and setup are repaired with the delay cells barred, so that no wire repeater is a delay cell.
+# Hold repair has them back.
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
+repair_design -slew_margin $::env(L3D_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+eco_report "design repair"
+repair_timing -setup -setup_margin $::env(L3D_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+eco_report "setup repair"
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(L3D_ECO_HOLD_MARGIN) -verbose
+eco_report "hold repair"
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -fields {cap slew fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+
+# LEGALISATION
+# Only new, resized and moved cells are placed again. The others are locked around the placer.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+      && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REDO
+# A net loses its wire when its pins changed, when one of its cells is new, resized or moved, or when
+# the base route left a marker on it.
+set redo {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set redo [$net getName] cell
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net])} {
+    dict set redo $name pins
+  }
+}
+set markers 0
+if {[file exists $::env(L3D_ECO_MARKERS)]} {
+  set file [open $::env(L3D_ECO_MARKERS)]
+  foreach line [split [read $file] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set redo [$net getName] marker
+        incr markers
+      }
+    }
+  }
+  close $file
+} else {
+  error "ECO: no route markers at $::env(L3D_ECO_MARKERS)"
+}
+set dropped 0
+foreach name [dict keys $redo] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+eco_log "[dict size $redo] nets to route again ($markers under markers), $dropped wires dropped"
+
+# ROUTES
+global_route -end_incremental -allow_congestion -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(L3D_ECO_ROUTE_PASSES) \
+  -drc_report_iter_step 1 -verbose 1
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_log "written"
