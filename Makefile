@@ -52,7 +52,7 @@ STAMP_rtl = $(sort $(wildcard rtl/*.sv))
 STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(sort $(wildcard rtl/l3d_ecc_*.sv rtl/l3d_bank*.sv))
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
 STAMP_slice_flow = $(filter-out flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
-STAMP_bank_eco = flow/eco.tcl
+STAMP_bank_eco = flow/eco.tcl flow/eco_bank.tcl
 STAMP_slice_eco = flow/eco.tcl flow/eco_slice.tcl
 
 # CI
@@ -117,9 +117,9 @@ endef
 
 $(BANK_FINAL)/6_final.odb: $(BANK_RESULTS)/6_final.odb $(BUILD)/stamps/bank_eco.sha
 	$(call eco_inputs,$(BANK_FINAL),$(BANK_RESULTS))
-	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_bank_flow.sdc \
+	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_bank_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_bank.tcl \
 	L3D_ECO_MARKERS=$(ROOT)/$(BANK_WORK)/reports/asap7/l3d_bank/base/5_route_drc.rpt \
-	L3D_ECO_SLEW_MARGIN=35 L3D_ECO_SETUP_MARGIN=30 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=10 \
+	L3D_ECO_SETUP_MARGIN=30 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=10 \
 	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(BANK_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(BANK_FINAL),$(BANK_ECO_ORFS))
 
@@ -186,7 +186,7 @@ $(SLICE_FINAL)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(B
 	$(call eco_inputs,$(SLICE_FINAL),$(SLICE_RESULTS))
 	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
-	L3D_ECO_SLEW_MARGIN=30 L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
+	L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(SLICE_FINAL),$(SLICE_ECO_ORFS))
 

@@ -63,11 +63,6 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 
-# LEVEL CHANGES
-if {[env_var_exists_and_non_empty L3D_ECO_LEVEL_TCL]} {
-  source $::env(L3D_ECO_LEVEL_TCL)
-}
-
 # PORT BUFFER CHAINS
 # Delay cells between a port and its first logic cell become plain buffers. Hold repair below puts
 # back the delay that the fast corner needs, and the wire repeaters that repair took from the delay
@@ -164,9 +159,10 @@ foreach bterm [$block getBTerms] {
 eco_log "$moved port buffers moved to their pins"
 
 # OUTPUT PORT BUFFERS
-# An output port whose net has another load, or no buffer as its driver, gets a buffer of its own at
-# the port, or at its driver where the port lies over a macro. The chains' scan_out ports come straight
-# from a flop or a scan-enable gate.
+# An output port whose net has another load, or a driver that is neither a buffer nor a tie cell, gets
+# a buffer of its own at the port, or at its driver where the port lies over a macro. The chains'
+# scan_out ports come straight from a flop or a scan-enable gate. The port keeps its net, and the
+# driver and the other loads move to a new one.
 set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set added_ports 0
 foreach bterm [$block getBTerms] {
@@ -175,27 +171,35 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+  if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]
+      || ([llength [$net getITerms]] == 1 && [is_buffer [$driver getInst]])} {
     continue
   }
   set name [string map {[ _ ] _} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $port_master "eco_port_$name"]
-  set port_net [odb::dbNet_create $block "eco_port_$name"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm Y] connect $port_net
-  [$buffer findITerm A] connect $net
+  set buffer [odb::dbInst_create $block $port_master "eco_port_buffer_$name"]
+  set inner_net [odb::dbNet_create $block "eco_port_net_$name"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   set site [pin_site $port_master $bterm]
-  if {$site eq "" && $driver ne "NULL"} {
+  if {$site eq ""} {
     set site [[$driver getInst] getLocation]
   }
   $buffer setLocation {*}$site
   $buffer setPlacementStatus PLACED
   incr added_ports
-  puts "[$bterm getName]: [$buffer getName] after [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+  puts "[$bterm getName]: [$buffer getName] after [[$driver getInst] getName]"
 }
 global_connect
 eco_log "$added_ports output ports given a buffer"
+
+# LEVEL CHANGES
+if {[env_var_exists_and_non_empty L3D_ECO_LEVEL_TCL]} {
+  source $::env(L3D_ECO_LEVEL_TCL)
+}
 
 # ESTIMATES OF CHANGED NETS
 # Every net is estimated from its placement and the extraction is read again over that, so that the
@@ -232,17 +236,33 @@ eco_log "$estimated changed nets estimated from their placement"
 eco_report "port buffers"
 
 # REPAIRS
-# Slew and setup are repaired with the delay cells barred, so that no wire repeater is a delay cell.
-# Hold repair has them back.
+# The repairs read placement estimates for every net that they change, and the first ECO runs showed
+# how far those can miss: repair_design with a 35% slew margin split nets that met their limits and
+# put new repeaters 40 um from their loads, which routed at 529 ps of slew, and the setup that the
+# estimates read at +30.9 ps came out at -182.7 ps (bank-eco-1). So slew is repaired only where the
+# extraction misses the limit, port nets stay as routed, and setup is repaired by sizing alone.
+# Hold repair has the delay cells, which the other two may not use as repeaters.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
 set delay_cells [get_lib_cells HB*]
 set_dont_use $delay_cells
-repair_design -slew_margin $::env(L3D_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+repair_design -slew_margin 0 -cap_margin 0 -verbose
 eco_report "design repair"
-repair_timing -setup -setup_margin $::env(L3D_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(L3D_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
 eco_report "setup repair"
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(L3D_ECO_HOLD_MARGIN) -verbose
 eco_report "hold repair"
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {cap slew fanout} -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
