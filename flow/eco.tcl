@@ -239,9 +239,10 @@ eco_report "port buffers"
 # The repairs read placement estimates for every net that they change, and the first ECO runs showed
 # how far those can miss: repair_design with a 35% slew margin split nets that met their limits and
 # put new repeaters 40 um from their loads, which routed at 529 ps of slew, and the setup that the
-# estimates read at +30.9 ps came out at -182.7 ps (bank-eco-1). So slew is repaired only where the
-# extraction misses the limit, port nets stay as routed, and setup is repaired by sizing alone.
-# Hold repair has the delay cells, which the other two may not use as repeaters.
+# estimates read at +30.9 ps came out at -182.7 ps (bank-eco-1). So port nets stay as routed, setup is
+# repaired by sizing alone, and slew has a margin of 15%: with none, the nets that repair_design had
+# split routed up to 10% over the limit (bank-eco-2). Hold repair has the delay cells, which the other
+# two may not use as repeaters.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -250,7 +251,7 @@ foreach bterm [$block getBTerms] {
 }
 set delay_cells [get_lib_cells HB*]
 set_dont_use $delay_cells
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_design -slew_margin 15 -cap_margin 0 -verbose
 eco_report "design repair"
 repair_timing -setup -setup_margin $::env(L3D_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
 eco_report "setup repair"
