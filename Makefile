@@ -53,7 +53,7 @@ STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(s
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
 STAMP_slice_flow = $(filter-out flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
 STAMP_bank_eco = flow/eco.tcl flow/eco_bank.tcl
-STAMP_slice_eco = flow/eco.tcl flow/eco_slice.tcl
+STAMP_slice_eco = flow/eco.tcl
 
 # CI
 ci:
@@ -184,7 +184,7 @@ slice-route: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_FINAL)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
 	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
 	$(call eco_inputs,$(SLICE_FINAL),$(SLICE_RESULTS))
-	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl \
+	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
 	L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
