@@ -278,6 +278,33 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0
      - 0 router violations after five passes, LVS clean
      - 176,181
+   * - bank-eco-1
+     - l3d_bank
+     - ECO stage on release-1's bank, repairs on placement estimates with the usual margins; sign-off stopped
+     - -182.7 (extracted, func, mbist and capture)
+     - -3.01 (extracted, func, 41 endpoints)
+     - none missed
+     - incremental, not reported
+     - 5 router violations, 34 M5 spacing in sign-off, LVS 1 short
+     - 15,513
+   * - bank-eco-2
+     - l3d_bank
+     - ECO stage with slew repair only where extraction misses, setup by sizing, SRAM nets and cells kept
+     - met in func; -26.4 (capture, 15 endpoints)
+     - -0.087 (extracted, capture)
+     - none missed
+     - incremental, not reported
+     - 0 router violations, 4 M5 spacing in sign-off, LVS clean
+     - 15,513
+   * - bank-eco-3
+     - l3d_bank
+     - ECO stage with a 15% slew margin, SRAM nets kept; the bank's product; bank-signoff-9 (recorded, OPEN)
+     - +2.8 (extracted, func and mbist); -0.3 (capture, 1 endpoint)
+     - -0.0003 (extracted, capture)
+     - +10.2 (FF), +9.5 (SS)
+     - incremental, not reported
+     - 0 router violations, 7 M5 spacing in sign-off, LVS clean
+     - 15,513
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -294,4 +321,5 @@ new feed model and split bank pins on slice-grid-1's database), slice-route-4.rs
 checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), bank-route-4.rst (with
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
-sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted).
+sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
+routed bank, bank-eco-1 to 3, with bank-signoff-9).

@@ -1,0 +1,82 @@
+ECO stage on the routed bank
+============================
+
+The bank's last misses sat in a few places that a new placement and route would not reach reliably: two SRAM
+write-data pins 14.9 ps short of setup, one leaf of the scan enable tree 70 ps over the slew limit, the
+``scan_out`` ports without a buffer, and five router violations with one LVS short at SRAM pins in the row
+mouths. The ECO stage (flow/eco.tcl, ``make bank``) takes the routed bank of bank-route-5 (the release run's
+bank) and repairs it in place: it reads the bank's own extraction at both corners, changes only what it must,
+legalises only the changed cells and routes again from an incremental global route. Every run here used eight
+threads. bank-eco-3 is the bank's product.
+
+What the stage does
+-------------------
+
+1. Delay cells between a port and its first logic cell become BUFx2.
+2. Every output port whose driver is not a lone buffer gets a BUFx4f of its own. In the bank that is
+   ``scan_out[3:0]``.
+3. The SRAM nets are kept as routed (flow/eco_bank.tcl), and so are the port nets.
+4. Changed nets are estimated from their placement, with the extraction over every other net.
+5. ``repair_design`` for slew, ``repair_timing -setup`` by sizing alone, ``repair_timing -hold``.
+6. The changed cells are legalised with every other cell locked. Nets whose pins changed, whose cells changed or
+   moved, or which carried a marker of the base route lose their wires, and the router routes them again.
+
+Runs
+----
+
+.. code-block:: text
+
+                          bank-route-5        bank-eco-1           bank-eco-2            bank-eco-3
+   repairs                (base)              slew margin 35%,     slew margin 0,        slew margin 15%,
+                                              setup with buffers   setup by sizing       SRAM nets kept,
+                                                                   SRAM nets and cells   cells free
+                                                                   kept
+   nets routed again      -                   626                  73                    158
+   router violations      5                   5                    0                     0
+   LVS                    1 short             1 short              clean                 clean
+   sign-off routing       5 markers           34 M5 spacing +5     4 M5 spacing          7 M5 spacing
+   setup at SS, func      -14.9 ps            -182.7 ps            pass                  +2.8 ps
+   setup at SS, capture   -14.9 ps            -182.7 ps            -26.4 ps (15 ends)    -0.3 ps (1 end)
+   hold at FF             +1.3 ps             pass                 pass                  +10.2 ps
+   slew misses SS/TT/FF   77/69/82            70/63/59             21/21/30              9/4/12
+   worst slew at SS       0.391 ns            0.529 ns             0.353 ns              0.351 ns
+   port_buffers           fail                pass                 pass                  pass
+   sign-off verdict       OPEN (bank-         FAIL (netlist        FAIL (LVS pending     OPEN (bank-
+                          signoff-8)          errors), stopped     row left over)        signoff-9)
+
+- bank-eco-1 repaired on placement estimates with the flow's usual margins. The estimates read setup +30.9 ps and
+  no slew miss; sign-off read -182.7 ps (``rd_q[545]`` to ``rsp_data[122]``, an AND3 driving 27.7 fF at 450 ps
+  to a repeater that repair_design had put 40 um away) and 70 slew misses on the new repeaters. Its port buffers
+  carried the same name as their nets, which stopped Yosys on the netlist, and the ``rsp_beat`` port, driven by a
+  tie cell, had been given a buffer too. The SRAM nets that it routed again came out 34 times too close to the
+  0.12 um SRAM clock wires on M5, which the router did not count.
+- bank-eco-2 kept the SRAM nets and the cells on them, repaired slew only where the extraction missed, and sized
+  for setup. The router ended clean and LVS was clean, but 21 pins missed slew behind the new repeaters of the
+  ``bist_mode`` tree (up to 10% over), and capture setup missed through them.
+- bank-eco-3 has a 15% slew margin and frees the cells on the SRAM nets, since kept cells stopped repair_design
+  (RSZ-3006) and hold repair (RSZ-3009) in trial sessions. Sign-off: SIGNOFF OPEN, 25 groups passed (bank-signoff-9,
+  ``--record``).
+
+Trial sessions ahead of bank-eco-1 (the repairs on wire-load estimates, EST-0027, and one whose script was edited
+while it ran and stopped after writing) decided nothing and are not rows.
+
+Open after bank-eco-3
+---------------------
+
+- Routing: 7 M5 spacing errors between SRAM nets that the stage routed again (``g_macro[6]`` ``wdata[4]``,
+  ``g_macro[7]`` ``rdata[1]``, net2747 and net5785) and the SRAM clock wires of sram_clock_2, 5 and 6. The router
+  reports none. The clock nets' non-default rule asks for 0.072 um, which is the deck's spacing for that width,
+  so why the router places these wires closer was not traced.
+- Electrical: 9 slew misses at SS, 4 at TT and 12 at FF, the worst 0.351 ns at ``_12079_/C`` behind the repeater
+  wire5781 (BUFx12f, four loads). Every one is on a net that repair_design split, which routed up to 10% slower
+  than its placement estimate.
+- Slack: capture setup -0.3 ps at ``data_q[13]`` from ``bist_mode``, through the same repeaters.
+- The abstract is unchanged (the LEF equals the placed bank's), and the mean register arrival is 151.3 ps at
+  SS, 0.1 ps from bank-route-5's.
+
+A study of the row-mouth violations on copies of bank-route-5 (not part of the flow) found why the mouths
+between the lower macro rows fill up: global route gives M5 no capacity over the SRAMs, since M5 is the bank's
+top routing layer, so every SRAM net goes down a channel, and the two narrow channels carry 309 and 271 wires
+across y = 49 um. Adding the layer above at zero capacity and routing 258 of those nets again took the markers
+from 5 to 3 in one trial and to 9 in another. The ECO's own reroute of the five marker nets ended clean, so that
+study was not taken further.
