@@ -64,9 +64,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental -allow_congestion
 
 # PORT BUFFER CHAINS
-# Delay cells between a port and its first logic cell become plain buffers. Hold repair below puts
-# back the delay that the fast corner needs, and the wire repeaters that repair took from the delay
-# cells (HB1 at req_data[1], 97 ps for 3 fF, release-1) go.
+# Delay cells between a port and its first logic cell become plain buffers, except the cell on the
+# port's own net, whose wire stays as routed. Hold repair below puts back the delay that the fast
+# corner needs, and the wire repeaters that repair took from the delay cells (HB1 at req_data[1],
+# 97 ps for 3 fF, release-1) go.
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match BUF* $master] || [string match HB* $master]}]
@@ -97,7 +98,7 @@ foreach bterm [$block getBTerms] {
       if {$net eq "NULL"} break
     }
   }
-  foreach inst $chain {
+  foreach inst [lrange $chain 1 end] {
     if {[string match HB* [[$inst getMaster] getName]]} {
       replace_cell [$inst getName] BUFx2_ASAP7_75t_R
       incr swapped
@@ -106,11 +107,8 @@ foreach bterm [$block getBTerms] {
 }
 eco_log "$swapped delay cells in port buffer chains made plain buffers"
 
-# PORT CELLS AT THE PINS
-# The first cell behind an input port, and the buffer ahead of an output port, move to the pin when
-# they sit more than 20 um from it and the pin is clear of the macros, so that the port's own driver
-# or load sees a short wire.
-set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+# PORT SITES
+# A new port buffer goes to its pin where the pin is clear of the macros.
 set core [$block getCoreArea]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -131,32 +129,6 @@ proc pin_site {master bterm} {
   }
   return [list $x $y]
 }
-proc place_at_pin {inst bterm} {
-  set site [pin_site [$inst getMaster] $bterm]
-  if {$site eq ""} {
-    return 0
-  }
-  lassign $site x y
-  lassign [$inst getLocation] inst_x inst_y
-  if {abs($inst_x - $x) + abs($inst_y - $y) <= $::reach} {
-    return 0
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return 1
-}
-set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {[is_buffer $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    incr moved [place_at_pin $inst $bterm]
-  }
-}
-eco_log "$moved port buffers moved to their pins"
 
 # OUTPUT PORT BUFFERS
 # An output port whose net has another load, or a driver that is neither a buffer nor a tie cell, gets
@@ -258,6 +230,28 @@ eco_report "setup repair"
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(L3D_ECO_HOLD_MARGIN) -verbose
 eco_report "hold repair"
+
+# PORT NETS AS ROUTED
+# A cell on a port net that the repairs resized gets its cell back, so that the port net keeps its
+# wire. Routed again, the north input wires went round the north banks (100 fF and 2 ns of slew at
+# req_data[290], slice-eco-3).
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+      replace_cell $name [lindex [dict get $before_cells $name] 0]
+      incr restored
+    }
+  }
+}
+eco_log "$restored cells on port nets given their cells back"
+eco_report "port cells restored"
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
