@@ -12,10 +12,12 @@ BANK_WORK := $(BUILD)/l3d_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/l3d_bank/base
 SLICE_WORK := $(BUILD)/l3d_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
-# Each routed level then goes through the ECO stage (flow/eco.tcl) in a flow variant of its own, whose
-# 6_final files are the level's product.
+# The routed bank goes through the ECO stage (flow/eco.tcl) in a flow variant of its own, whose 6_final
+# files are its product. The top's ECO runs the same way, but its product is still the routed top, since
+# no top ECO run has reached sign-off yet (runs/slice-eco.rst).
 BANK_FINAL := $(BANK_WORK)/results/asap7/l3d_bank/eco
-SLICE_FINAL := $(SLICE_WORK)/results/asap7/l3d_slice/eco
+SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
+SLICE_FINAL := $(SLICE_RESULTS)
 
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
@@ -37,7 +39,7 @@ BANK_FINAL_VIEWS = $(addprefix $(BANK_FINAL)/,$(VIEW_FILES))
 
 
 .PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views bank-placed-views \
-        bank-route slice-synth slice-place slice-route slice pictures clean FORCE signoff signoff-bank signoff-slice checks \
+        bank-route slice-synth slice-place slice-route slice slice-eco pictures clean FORCE signoff signoff-bank signoff-slice checks \
         signoff-bank-record signoff-bank-release signoff-slice-record signoff-slice-release \
         reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins slvt-share
 
@@ -181,16 +183,18 @@ slice-route: $(SLICE_RESULTS)/6_final.odb
 
 # The top is routed against the views of the bank as routed, and its ECO reads those of the final bank.
 # The ECO leaves the bank's clock tree and pins as they were.
-$(SLICE_FINAL)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
+$(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
 	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
-	$(call eco_inputs,$(SLICE_FINAL),$(SLICE_RESULTS))
+	$(call eco_inputs,$(SLICE_ECO),$(SLICE_RESULTS))
 	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
 	L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
-	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(call eco_outputs,$(SLICE_FINAL),$(SLICE_ECO_ORFS))
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_outputs,$(SLICE_ECO),$(SLICE_ECO_ORFS))
 
-slice: $(SLICE_FINAL)/6_final.odb
+slice-eco: $(SLICE_ECO)/6_final.odb
+
+slice: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds
 
 # EARLY SIGN-OFF
 early: $(BANK_RESULTS)/3_place.odb $(SLICE_RESULTS)/1_2_yosys.v

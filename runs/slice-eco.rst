@@ -1,0 +1,38 @@
+ECO stage on the routed top
+===========================
+
+The routed top of release-1 missed setup by 62.0 ps at SS on 81 endpoints, all north inputs into ``u_steer``
+(``req_data[1]``: an HB1 repeater of 97 ps for 3 fF, and a 117 ps HB4 hold cell, behind a port wire of 36 fF),
+hold by 2.6 ps at FF on two return paths, and slew on 104 pins, every one the first cell behind a north input.
+The same ECO stage as the bank's (flow/eco.tcl, ``make slice``) ran on it, with the final bank's views. Every run
+here used twelve threads; slice-eco-1 is the older, not adopted stage (slice-eco-1.rst).
+
+Cause of the port slews
+-----------------------
+
+The north pins sit on the die's north edge over the north banks, and their first cells in the spine, about 147 um
+away. Most of these wires run on M7 at about 2 kOhm and 19 to 29 fF. The failing ones went down the channels
+between the north banks on M3: ``req_data[1]`` has 146 um of M3, 5.2 kOhm and 36 fF, and 508 ps of slew at its
+first cell at SS. No row lies under the pins, so no buffer can stand there.
+
+Runs
+----
+
+- slice-eco-2 blocked M2 to M5 in those channels and in the strip above the north banks, and dropped the wires
+  of the 494 nets with a shape there. The blockage also covered 1,272 via shapes and 18 M5 wires of the supply
+  stacks. The ECO's detailed route began at 482,415 violations, against 18,681 in the whole top's first pass
+  (slice-route-5), and was stopped in its second pass. The blockage was taken out of the stage.
+- slice-eco-3 ran without it. It made 783 delay cells in port chains plain buffers and moved 57 ring port
+  buffers to their pins, so those port nets were routed again. Routed clean (8,160 violations in the first
+  pass, none after the fifth) and LVS clean, but the north input wires went round the north banks: 100 fF at
+  ``req_data[290]`` against a 92 fF limit, 2.04 ns of slew at SS, 201 slew misses, and setup -750.7 ps at SS
+  (``req_data[304]``, 74 endpoints) in a partial sign-off run (slack, electrical, routing, LVS, parasitics).
+  Hold passed at +5.9 ps.
+- slice-eco-4 keeps every port net as routed: no swap on a port's own net, no move, and a resized cell on a port
+  net gets its cell back.
+
+Open
+----
+
+The north input slews stay open until their wires leave the channels in the top's own routing. A blockage has
+to leave the supply stacks' shapes out, and it belongs ahead of the top's global route, not in the ECO.
