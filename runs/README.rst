@@ -298,13 +298,41 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 15,513
    * - bank-eco-3
      - l3d_bank
-     - ECO stage with a 15% slew margin, SRAM nets kept; the bank's product; bank-signoff-9 (recorded, OPEN)
+     - ECO stage with a 15% slew margin, SRAM nets kept; bank-signoff-9 (recorded, OPEN)
      - +2.8 (extracted, func and mbist); -0.3 (capture, 1 endpoint)
      - -0.0003 (extracted, capture)
      - +10.2 (FF), +9.5 (SS)
      - incremental, not reported
      - 0 router violations, 7 M5 spacing in sign-off, LVS clean
      - 15,513
+   * - bank-eco-4
+     - l3d_bank
+     - ECO stage keeping port nets as routed; the bank's product; bank-signoff-10 (recorded, FAIL on a stale
+       pending row only)
+     - +4.8 (extracted, func); +1.7 (capture)
+     - 0
+     - +10.2 (FF), +26.8 (SS)
+     - incremental, not reported
+     - 1 router violation, 11 M5 spacing in sign-off, LVS clean
+     - 15,513
+   * - slice-eco-2
+     - l3d_slice
+     - ECO stage with M2 to M5 blocked between the north banks; stopped in the router's second pass
+     - not reached
+     - not reached
+     - not reached
+     - incremental, not reported
+     - 482,415 after the first pass
+     - 176,181
+   * - slice-eco-3
+     - l3d_slice
+     - ECO stage with the port nets routed again; partial sign-off (slack, electrical, routing, LVS, parasitics)
+     - -750.7 (extracted, func, 74 endpoints)
+     - -21.77 (extracted, func)
+     - +5.9 (none missed)
+     - incremental, not reported
+     - 0 router violations, LVS clean
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -322,4 +350,5 @@ checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), 
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
-routed bank, bank-eco-1 to 3, with bank-signoff-9).
+routed bank, bank-eco-1 to 4, with bank-signoff-9 and 10), slice-eco.rst (the ECO stage on the routed top,
+slice-eco-2 to 4, none adopted).

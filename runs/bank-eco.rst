@@ -7,15 +7,16 @@ write-data pins 14.9 ps short of setup, one leaf of the scan enable tree 70 ps o
 mouths. The ECO stage (flow/eco.tcl, ``make bank``) takes the routed bank of bank-route-5 (the release run's
 bank) and repairs it in place: it reads the bank's own extraction at both corners, changes only what it must,
 legalises only the changed cells and routes again from an incremental global route. Every run here used eight
-threads. bank-eco-3 is the bank's product.
+threads. bank-eco-4 is the bank's product.
 
 What the stage does
 -------------------
 
-1. Delay cells between a port and its first logic cell become BUFx2.
+1. Delay cells between a port's own net and its first logic cell become BUFx2 (none in the bank).
 2. Every output port whose driver is not a lone buffer gets a BUFx4f of its own. In the bank that is
    ``scan_out[3:0]``.
-3. The SRAM nets are kept as routed (flow/eco_bank.tcl), and so are the port nets.
+3. The SRAM nets are kept as routed (flow/eco_bank.tcl), and so are the port nets. A cell on a port net that a
+   repair resizes gets its cell back.
 4. Changed nets are estimated from their placement, with the extraction over every other net.
 5. ``repair_design`` for slew, ``repair_timing -setup`` by sizing alone, ``repair_timing -hold``.
 6. The changed cells are legalised with every other cell locked. Nets whose pins changed, whose cells changed or
@@ -57,20 +58,27 @@ Runs
   (RSZ-3006) and hold repair (RSZ-3009) in trial sessions. Sign-off: SIGNOFF OPEN, 25 groups passed (bank-signoff-9,
   ``--record``).
 
+- bank-eco-4 is bank-eco-3 with the rule that keeps port nets as routed, which the top needed (slice-eco.rst).
+  In the bank it changed the routing of the changed nets: 146 nets routed again, one router violation left.
+  Sign-off: setup +4.8 ps in func and +1.7 ps in capture at SS, hold +26.8 ps at SS and +10.2 ps at FF, 8 slew
+  misses at SS, 4 at TT and 12 at FF (worst 0.347 ns), LVS clean, the router's M2 marker and 11 M5 spacing errors
+  at the SRAM clock wires. The recorded run (bank-signoff-10) failed only because the pending slack row had
+  nothing left under it; with the row removed, the open groups are routing and electrical.
+
 Trial sessions ahead of bank-eco-1 (the repairs on wire-load estimates, EST-0027, and one whose script was edited
 while it ran and stopped after writing) decided nothing and are not rows.
 
-Open after bank-eco-3
+Open after bank-eco-4
 ---------------------
 
-- Routing: 7 M5 spacing errors between SRAM nets that the stage routed again (``g_macro[6]`` ``wdata[4]``,
-  ``g_macro[7]`` ``rdata[1]``, net2747 and net5785) and the SRAM clock wires of sram_clock_2, 5 and 6. The router
-  reports none. The clock nets' non-default rule asks for 0.072 um, which is the deck's spacing for that width,
+- Routing: one router violation (M2 spacing of ``g_macro[3]`` ``rdata[60]`` to ``g_macro[7]``, a row mouth) and
+  11 M5 spacing errors between SRAM nets that the stage routed again and the SRAM clock wires of sram_clock_2,
+  5 and 6 (bank-eco-3 had 7, on ``g_macro[6]`` ``wdata[4]``, ``g_macro[7]`` ``rdata[1]``, net2747 and net5785).
+  The router reports none of them. The clock nets' non-default rule asks for 0.072 um, which is the deck's spacing for that width,
   so why the router places these wires closer was not traced.
-- Electrical: 9 slew misses at SS, 4 at TT and 12 at FF, the worst 0.351 ns at ``_12079_/C`` behind the repeater
+- Electrical: 8 slew misses at SS, 4 at TT and 12 at FF, the worst 0.347 ns at ``_12079_/C`` behind the repeater
   wire5781 (BUFx12f, four loads). Every one is on a net that repair_design split, which routed up to 10% slower
   than its placement estimate.
-- Slack: capture setup -0.3 ps at ``data_q[13]`` from ``bist_mode``, through the same repeaters.
 - The abstract is unchanged (the LEF equals the placed bank's), and the mean register arrival is 151.3 ps at
   SS, 0.1 ps from bank-route-5's.
 

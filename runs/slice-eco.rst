@@ -28,8 +28,13 @@ Runs
   ``req_data[290]`` against a 92 fF limit, 2.04 ns of slew at SS, 201 slew misses, and setup -750.7 ps at SS
   (``req_data[304]``, 74 endpoints) in a partial sign-off run (slack, electrical, routing, LVS, parasitics).
   Hold passed at +5.9 ps.
-- slice-eco-4 keeps every port net as routed: no swap on a port's own net, no move, and a resized cell on a port
-  net gets its cell back.
+- slice-eco-4 kept every port net as routed: no swap on a port's own net, no move, and a resized cell on a port
+  net gets its cell back. With the port nets left alone, repair_design changed nothing (104 slew misses, all
+  on the port nets), and setup repair by sizing alone had not finished its 80 endpoints after ten minutes. The
+  run was stopped there to leave time for the top's sign-off run.
+
+The top's product therefore stays the routed top of release-1 (``make slice``), now signed off against the final
+bank's views. The stage remains as ``make slice-eco``.
 
 Open
 ----
