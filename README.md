@@ -24,10 +24,27 @@ runs/l3d_slice_placed.png, all from the same run.
 
 The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze).
 
+Since release 1.0 the routed bank goes through an ECO stage (flow/eco.tcl, runs/bank-eco.rst), and its product is
+bank-eco-4. The top's product is still the routed top of release-1, now signed off against the final bank's
+views, since no run of the top's ECO stage has reached sign-off (runs/slice-eco.rst). Where a row of the table
+below names bank-eco-4, bank-signoff-10 or slice-signoff-6, the figure comes from these runs; the others are
+release-1's.
+
+- `l3d_bank` (bank-eco-4): bank-signoff-10 (recorded) reported SIGNOFF FAIL only because the pending slack row had
+  nothing left under it. With the row removed, a partial run of the open groups leaves routing and electrical
+  open. Setup passes at +4.8 ps in func and +1.7 ps in capture at SS, hold at +10.2 ps at FF, and LVS is clean.
+  Open: routing (one router violation at an SRAM pin in a row mouth, and 11 M5 spacing errors in sign-off's
+  check between rerouted SRAM nets and the 0.12 um SRAM clock wires, which the router does not report) and
+  electrical (8 slew misses at SS, worst 0.347 ns, on nets that the stage's repair split).
+- `l3d_slice` (release-1's routed top): slice-signoff-6 (recorded), with the same open groups as slice-signoff-5
+  (setup -62.0 ps at SS on 81 north inputs, hold -2.9 ps at FF on 2 endpoints, 104 slew misses at SS at the
+  first cells behind north inputs whose wires run down the channels between the north banks on M3, and levels).
+- The project's checks on these databases: scan shift through all 36 chains and SLVT share were run again (see
+  the table); flat timing, SRAM-pin slack, clock arrivals, MBIST and the four-state reset on the netlists were
+  not run again on bank-eco-4, and their figures below are release-1's.
+
 Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
-cc5d60e, whose RTL, flows and constraints are those of this release; the commits after it change the Makefile's
-sign-off targets, the scan shift check's trace, the pending rows, the records and the docs. Every figure below
-comes from that run unless its row names another. Its verdicts:
+cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
 
 - `l3d_bank`: SIGNOFF OPEN in the recorded run (bank-signoff-8), 23 checks passed; SIGNOFF FAIL under the release
   bars (bank-release-1). Open: routing (5 router violations at SRAM pins between the macro rows, 211 overflow in
@@ -56,18 +73,18 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), release-1 |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (routed bank), `make mbist-netlist` (routed top with eight routed banks, zero delay), release-1 |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and the same netlists, release-1 |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-8, slice-signoff-5 (release-1) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-10 (bank-eco-4), slice-signoff-5 (release-1) |
 | Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines, 256 of 257 branches (one exclusion of 2 points; the branch left, a macro word read during the MBIST clearing, was covered on the frozen RTL) | bank-signoff-8, slice-signoff-5 (release-1) |
-| Bank setup slack at SS, extracted | not negative | -14.9 ps (func, mbist and capture, `flip_q` to an SRAM write-data pin), 2 endpoints, an estimate on the typical-only SRAM view | bank-signoff-8 (release-1) |
-| Bank hold slack at FF | not negative | +1.3 ps, none missed | bank-signoff-8 (release-1) |
+| Bank setup slack at SS, extracted | not negative | +4.8 ps in func and mbist, +1.7 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-10 (bank-eco-4) |
+| Bank hold slack at FF | not negative | +10.2 ps, none missed (+26.8 ps at SS) | bank-signoff-10 (bank-eco-4) |
 | Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -49.7 ps in capture | slice-signoff-5, `make flat-timing` (release-1) |
 | Top hold slack at FF | not negative | -2.6 ps (`u_bank5` to `u_return`), 2 endpoints; flat -7.9 ps at FF, -5.7 ps at SS | slice-signoff-5, `make flat-timing` (release-1) |
 | SRAM-pin setup slack in func at SS | at least 25 ps | -14.9 ps at `g_macro[2]` `wd_in[43]`, 9 of 666 pins under 25 ps, an estimate on the typical-only SRAM view | `make sram-pins` (release-1) |
-| Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the routed netlist | `make scan-bank` (release-1) |
-| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the routed netlists, 22,479 flops | `scripts/scan_shift.py` on the release-1 databases, after the fix to its trace |
-| SLVT share | at most 25% of cells | bank 12.6% (2,142 of 16,954); top 19.4% (8,299 of 42,748) | `make slvt-share` (release-1) |
+| Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist, with the new buffers at `scan_out` | `make scan-netlist` (bank-eco-4) |
+| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (release-1 top, bank-eco-4) |
+| SLVT share | at most 25% of cells | bank 12.6% (2,146 of 16,999); top 19.4% (8,299 of 42,748) | `make slvt-share` (bank-eco-4, release-1 top) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 211 overflow in the final congestion report; 5 router violations, one LVS short | bank-signoff-8 (release-1) |
+| Bank routing | no overflow, no violations | 1 router violation at an SRAM pin and 11 M5 spacing errors at the SRAM clock wires in sign-off's check; LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-10 (bank-eco-4) |
 | Top routing | no overflow | no overflow, no router violation after five passes, LVS clean | release-1 |
 | Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-5 (release-1) |
 | Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37% VDD, 0.29% VSS; top 0.82% VDD, 0.87% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-8, slice-signoff-5 (release-1) |
