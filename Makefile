@@ -194,7 +194,12 @@ $(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BAN
 
 slice-eco: $(SLICE_ECO)/6_final.odb
 
-slice: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds
+# The routed top's GDS is merged again with the final bank's layout, which sign-off reads as the bank's own.
+$(SLICE_FINAL)/6_final_bank.gds: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.gds
+	$(SLICE_ORFS) BANK_VIEWS=$(ROOT)/$(BANK_FINAL) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef do-gds
+	cp $(SLICE_FINAL)/6_final.gds $@
+
+slice: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final_bank.gds $(BANK_FINAL_VIEWS)
 
 # EARLY SIGN-OFF
 early: $(BANK_RESULTS)/3_place.odb $(SLICE_RESULTS)/1_2_yosys.v

@@ -6,7 +6,7 @@ patience = 4
 [files]
 synth = "build/l3d_slice/results/asap7/l3d_slice/base/1_2_yosys.v"
 odb = "build/l3d_slice/results/asap7/l3d_slice/base/6_final.odb"
-gds = "build/l3d_slice/results/asap7/l3d_slice/base/6_final.gds"
+gds = "build/l3d_slice/results/asap7/l3d_slice/base/6_final_bank.gds"
 
 # MODES
 [[mode]]
