@@ -63,49 +63,10 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 
-# PORT BUFFER CHAINS
-# Delay cells between a port and its first logic cell become plain buffers, except the cell on the
-# port's own net, whose wire stays as routed. Hold repair below puts back the delay that the fast
-# corner needs, and the wire repeaters that repair took from the delay cells (HB1 at req_data[1],
-# 97 ps for 3 fF, release-1) go.
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
-set swapped 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set chain {}
-  if {[$bterm getIoType] eq "INPUT"} {
-    while {[llength [$net getITerms]] == 1} {
-      set inst [[lindex [$net getITerms] 0] getInst]
-      if {![is_buffer $inst]} break
-      lappend chain $inst
-      set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL"} break
-    }
-  } else {
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [$net getITerms]] != 1} break
-      set inst [$driver getInst]
-      if {![is_buffer $inst]} break
-      lappend chain $inst
-      set net [[$inst findITerm A] getNet]
-      if {$net eq "NULL"} break
-    }
-  }
-  foreach inst [lrange $chain 1 end] {
-    if {[string match HB* [[$inst getMaster] getName]]} {
-      replace_cell [$inst getName] BUFx2_ASAP7_75t_R
-      incr swapped
-    }
-  }
-}
-eco_log "$swapped delay cells in port buffer chains made plain buffers"
 
 # PORT SITES
 # A new port buffer goes to its pin where the pin is clear of the macros.

@@ -12,14 +12,13 @@ threads. bank-eco-4 is the bank's product.
 What the stage does
 -------------------
 
-1. Delay cells between a port's own net and its first logic cell become BUFx2 (none in the bank).
-2. Every output port whose driver is not a lone buffer gets a BUFx4f of its own. In the bank that is
+1. Every output port whose driver is not a lone buffer gets a BUFx4f of its own. In the bank that is
    ``scan_out[3:0]``.
-3. The SRAM nets are kept as routed (flow/eco_bank.tcl), and so are the port nets. A cell on a port net that a
+2. The SRAM nets are kept as routed (flow/eco_bank.tcl), and so are the port nets. A cell on a port net that a
    repair resizes gets its cell back.
-4. Changed nets are estimated from their placement, with the extraction over every other net.
-5. ``repair_design`` for slew, ``repair_timing -setup`` by sizing alone, ``repair_timing -hold``.
-6. The changed cells are legalised with every other cell locked. Nets whose pins changed, whose cells changed or
+3. Changed nets are estimated from their placement, with the extraction over every other net.
+4. ``repair_design`` for slew, ``repair_timing -setup`` by sizing alone, ``repair_timing -hold``.
+5. The changed cells are legalised with every other cell locked. Nets whose pins changed, whose cells changed or
    moved, or which carried a marker of the base route lose their wires, and the router routes them again.
 
 Runs
@@ -64,6 +63,11 @@ Runs
   misses at SS, 4 at TT and 12 at FF (worst 0.347 ns), LVS clean, the router's M2 marker and 11 M5 spacing errors
   at the SRAM clock wires. The recorded run (bank-signoff-10) failed only because the pending slack row had
   nothing left under it; with the row removed, the open groups are routing and electrical.
+
+The runs up to bank-eco-4 also turned the delay cells of port buffer chains into BUFx2. That step only ever
+reached the cell on the port's own net (its walk stopped at the next net, which has a driver and a load), and
+once port nets were kept it changed nothing, so it was taken out of the stage after bank-eco-4. The stage's
+output is unchanged by that.
 
 Trial sessions ahead of bank-eco-1 (the repairs on wire-load estimates, EST-0027, and one whose script was edited
 while it ran and stopped after writing) decided nothing and are not rows.

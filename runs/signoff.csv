@@ -24,10 +24,10 @@ l3d_slice,core_area_um2,172553
 l3d_slice,die_area_um2,176181
 l3d_slice,excepted_endpoints,8
 l3d_slice,exceptions,11
-l3d_slice,hold_slack_ns,-0.002599
+l3d_slice,hold_slack_ns,-0.002924
 l3d_slice,max_delays_ns,1
 l3d_slice,period_ns,1
-l3d_slice,power_mw,496.993
+l3d_slice,power_mw,24.6744
 l3d_slice,setup_slack_ns,-0.061981
 l3d_slice,synth_cells,26865
 l3d_slice,timed_endpoints,56372

@@ -22,13 +22,13 @@ Runs
   of the 494 nets with a shape there. The blockage also covered 1,272 via shapes and 18 M5 wires of the supply
   stacks. The ECO's detailed route began at 482,415 violations, against 18,681 in the whole top's first pass
   (slice-route-5), and was stopped in its second pass. The blockage was taken out of the stage.
-- slice-eco-3 ran without it. It made 783 delay cells in port chains plain buffers and moved 57 ring port
+- slice-eco-3 ran without it. It made 783 delay cells on port nets plain buffers and moved 57 ring port
   buffers to their pins, so those port nets were routed again. Routed clean (8,160 violations in the first
   pass, none after the fifth) and LVS clean, but the north input wires went round the north banks: 100 fF at
   ``req_data[290]`` against a 92 fF limit, 2.04 ns of slew at SS, 201 slew misses, and setup -750.7 ps at SS
   (``req_data[304]``, 74 endpoints) in a partial sign-off run (slack, electrical, routing, LVS, parasitics).
   Hold passed at +5.9 ps.
-- slice-eco-4 kept every port net as routed: no swap on a port's own net, no move, and a resized cell on a port
+- slice-eco-4 kept every port net as routed: no swap, no move, and a resized cell on a port
   net gets its cell back. With the port nets left alone, repair_design changed nothing (104 slew misses, all
   on the port nets), and setup repair by sizing alone had not finished its 80 endpoints after ten minutes. The
   run was stopped there to leave time for the top's sign-off run.
