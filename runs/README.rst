@@ -333,6 +333,16 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - incremental, not reported
      - 0 router violations, LVS clean
      - 176,181
+   * - slice-signoff-6
+     - l3d_slice
+     - release-1's routed top signed off against bank-eco-4's views (recorded); LVS and DRC failed on the top's
+       GDS, which still held the routed bank, and its power read no bank power
+     - -62.0 (extracted, func, 81 endpoints)
+     - -1.205 (extracted, func)
+     - -2.9 (FF, 2 endpoints)
+     - 0
+     - 0 router violations
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,

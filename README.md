@@ -39,9 +39,11 @@ release-1's.
 - `l3d_slice` (release-1's routed top): slice-signoff-6 (recorded), with the same open groups as slice-signoff-5
   (setup -62.0 ps at SS on 81 north inputs, hold -2.9 ps at FF on 2 endpoints, 104 slew misses at SS at the
   first cells behind north inputs whose wires run down the channels between the north banks on M3, and levels).
-- The project's checks on these databases: scan shift through all 36 chains and SLVT share were run again (see
-  the table); flat timing, SRAM-pin slack, clock arrivals, MBIST and the four-state reset on the netlists were
-  not run again on bank-eco-4, and their figures below are release-1's.
+- The project's checks on these databases (release-1's top with bank-eco-4): scan shift through all 36 chains
+  and SLVT share pass; SRAM-pin slack (16.9 ps against 25 ps, an estimate), flat timing (setup -29.2 ps in func
+  and -54.0 ps in capture at SS, hold -8.3 ps at FF) and clock arrivals (8 of 214 figures, the bank registers
+  80.0 ps ahead of the top's at SS) fail. MBIST and the four-state reset on the netlists were not run again, and
+  their figures below are release-1's.
 
 Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
 cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
@@ -74,12 +76,12 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (routed bank), `make mbist-netlist` (routed top with eight routed banks, zero delay), release-1 |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and the same netlists, release-1 |
 | Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-10 (bank-eco-4), slice-signoff-5 (release-1) |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines, 256 of 257 branches (one exclusion of 2 points; the branch left, a macro word read during the MBIST clearing, was covered on the frozen RTL) | bank-signoff-8, slice-signoff-5 (release-1) |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-10 (bank-eco-4), slice-signoff-6 |
 | Bank setup slack at SS, extracted | not negative | +4.8 ps in func and mbist, +1.7 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-10 (bank-eco-4) |
 | Bank hold slack at FF | not negative | +10.2 ps, none missed (+26.8 ps at SS) | bank-signoff-10 (bank-eco-4) |
-| Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -49.7 ps in capture | slice-signoff-5, `make flat-timing` (release-1) |
-| Top hold slack at FF | not negative | -2.6 ps (`u_bank5` to `u_return`), 2 endpoints; flat -7.9 ps at FF, -5.7 ps at SS | slice-signoff-5, `make flat-timing` (release-1) |
-| SRAM-pin setup slack in func at SS | at least 25 ps | -14.9 ps at `g_macro[2]` `wd_in[43]`, 9 of 666 pins under 25 ps, an estimate on the typical-only SRAM view | `make sram-pins` (release-1) |
+| Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -54.0 ps in capture | slice-signoff-6, `make flat-timing` (release-1 top, bank-eco-4) |
+| Top hold slack at FF | not negative | -2.9 ps (`u_bank5` to `u_return`), 2 endpoints, against the final bank's views; flat -8.3 ps at FF, -6.2 ps at SS | slice-signoff-6, `make flat-timing` (release-1 top, bank-eco-4) |
+| SRAM-pin setup slack in func at SS | at least 25 ps | 16.9 ps at `g_macro[1]` `wd_in[23]`, an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-4) |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist, with the new buffers at `scan_out` | `make scan-netlist` (bank-eco-4) |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (release-1 top, bank-eco-4) |
 | SLVT share | at most 25% of cells | bank 12.6% (2,146 of 16,999); top 19.4% (8,299 of 42,748) | `make slvt-share` (bank-eco-4, release-1 top) |
