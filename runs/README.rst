@@ -308,7 +308,7 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
    * - bank-eco-4
      - l3d_bank
      - ECO stage keeping port nets as routed; the bank's product; bank-signoff-10 (recorded, FAIL on a stale
-       pending row only)
+       pending row only) and bank-signoff-11 (recorded, OPEN: routing, electrical)
      - +4.8 (extracted, func); +1.7 (capture)
      - 0
      - +10.2 (FF), +26.8 (SS)
@@ -360,5 +360,5 @@ checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), 
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
-routed bank, bank-eco-1 to 4, with bank-signoff-9 and 10), slice-eco.rst (the ECO stage on the routed top,
+routed bank, bank-eco-1 to 4, with bank-signoff-9 to 11), slice-eco.rst (the ECO stage on the routed top,
 slice-eco-2 to 4, none adopted).

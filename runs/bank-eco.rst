@@ -62,7 +62,8 @@ Runs
   Sign-off: setup +4.8 ps in func and +1.7 ps in capture at SS, hold +26.8 ps at SS and +10.2 ps at FF, 8 slew
   misses at SS, 4 at TT and 12 at FF (worst 0.347 ns), LVS clean, the router's M2 marker and 11 M5 spacing errors
   at the SRAM clock wires. The recorded run (bank-signoff-10) failed only because the pending slack row had
-  nothing left under it; with the row removed, the open groups are routing and electrical.
+  nothing left under it; with the row removed, bank-signoff-11 (recorded) gave SIGNOFF OPEN, 26 groups passed, open
+  routing and electrical.
 
 The runs up to bank-eco-4 also turned the delay cells of port buffer chains into BUFx2. That step only ever
 reached the cell on the port's own net (its walk stopped at the next net, which has a driver and a load), and

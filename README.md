@@ -27,12 +27,11 @@ The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specificat
 Since release 1.0 the routed bank goes through an ECO stage (flow/eco.tcl, runs/bank-eco.rst), and its product is
 bank-eco-4. The top's product is still the routed top of release-1, now signed off against the final bank's
 views, since no run of the top's ECO stage has reached sign-off (runs/slice-eco.rst). Where a row of the table
-below names bank-eco-4, bank-signoff-10 or slice-signoff-6, the figure comes from these runs; the others are
+below names bank-eco-4, bank-signoff-11 or slice-signoff-6, the figure comes from these runs; the others are
 release-1's.
 
-- `l3d_bank` (bank-eco-4): bank-signoff-10 (recorded) reported SIGNOFF FAIL only because the pending slack row had
-  nothing left under it. With the row removed, a partial run of the open groups leaves routing and electrical
-  open. Setup passes at +4.8 ps in func and +1.7 ps in capture at SS, hold at +10.2 ps at FF, and LVS is clean.
+- `l3d_bank` (bank-eco-4): SIGNOFF OPEN in the recorded run bank-signoff-11, 26 checks passed (bank-signoff-10
+  had reported FAIL only because the pending slack row had nothing left under it). Setup passes at +4.8 ps in func and +1.7 ps in capture at SS, hold at +10.2 ps at FF, and LVS is clean.
   Open: routing (one router violation at an SRAM pin in a row mouth, and 11 M5 spacing errors in sign-off's
   check between rerouted SRAM nets and the 0.12 um SRAM clock wires, which the router does not report) and
   electrical (8 slew misses at SS, worst 0.347 ns, on nets that the stage's repair split).
@@ -75,10 +74,10 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), release-1 |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (routed bank), `make mbist-netlist` (routed top with eight routed banks, zero delay), release-1 |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and the same netlists, release-1 |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-10 (bank-eco-4), slice-signoff-5 (release-1) |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-10 (bank-eco-4), slice-signoff-6 |
-| Bank setup slack at SS, extracted | not negative | +4.8 ps in func and mbist, +1.7 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-10 (bank-eco-4) |
-| Bank hold slack at FF | not negative | +10.2 ps, none missed (+26.8 ps at SS) | bank-signoff-10 (bank-eco-4) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-11 (bank-eco-4), slice-signoff-5 (release-1) |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-11 (bank-eco-4), slice-signoff-6 |
+| Bank setup slack at SS, extracted | not negative | +4.8 ps in func and mbist, +1.7 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-11 (bank-eco-4) |
+| Bank hold slack at FF | not negative | +10.2 ps, none missed (+26.8 ps at SS) | bank-signoff-11 (bank-eco-4) |
 | Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -54.0 ps in capture | slice-signoff-6, `make flat-timing` (release-1 top, bank-eco-4) |
 | Top hold slack at FF | not negative | -2.9 ps (`u_bank5` to `u_return`), 2 endpoints, against the final bank's views; flat -8.3 ps at FF, -6.2 ps at SS | slice-signoff-6, `make flat-timing` (release-1 top, bank-eco-4) |
 | SRAM-pin setup slack in func at SS | at least 25 ps | 16.9 ps at `g_macro[1]` `wd_in[23]`, an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-4) |
@@ -86,7 +85,7 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (release-1 top, bank-eco-4) |
 | SLVT share | at most 25% of cells | bank 12.6% (2,146 of 16,999); top 19.4% (8,299 of 42,748) | `make slvt-share` (bank-eco-4, release-1 top) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 1 router violation at an SRAM pin and 11 M5 spacing errors at the SRAM clock wires in sign-off's check; LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-10 (bank-eco-4) |
+| Bank routing | no overflow, no violations | 1 router violation at an SRAM pin and 11 M5 spacing errors at the SRAM clock wires in sign-off's check; LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-11 (bank-eco-4) |
 | Top routing | no overflow | no overflow, no router violation after five passes, LVS clean | release-1 |
 | Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-5 (release-1) |
 | Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37% VDD, 0.29% VSS; top 0.82% VDD, 0.87% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-8, slice-signoff-5 (release-1) |
