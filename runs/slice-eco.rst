@@ -36,6 +36,16 @@ Runs
 The top's product therefore stays the routed top of release-1 (``make slice``), now signed off against the final
 bank's views. The stage remains as ``make slice-eco``.
 
+Sign-off of the routed top with the final bank
+----------------------------------------------
+
+slice-signoff-6 (recorded, ``-j 12``) read the top's database against bank-eco-4's views. It failed LVS and DRC
+only because the top's GDS still held the routed bank's cell ("l3d_bank is not drawn as in its library"), and
+its power group read no power for the banks, whose own run had not yet finished. The top's GDS is now merged
+again with the final bank's layout (``6_final_bank.gds``), and partial runs on it pass LVS and DRC (358 of 1,786
+windows, the command's draw). Open as before: setup -62.0 ps at SS on 81 north inputs, hold -2.9 ps at FF on 2
+endpoints, 104 slew misses at SS behind north inputs, the ``scan_out`` ports without a buffer, and levels.
+
 Open
 ----
 

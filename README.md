@@ -35,9 +35,13 @@ release-1's.
   Open: routing (one router violation at an SRAM pin in a row mouth, and 11 M5 spacing errors in sign-off's
   check between rerouted SRAM nets and the 0.12 um SRAM clock wires, which the router does not report) and
   electrical (8 slew misses at SS, worst 0.347 ns, on nets that the stage's repair split).
-- `l3d_slice` (release-1's routed top): slice-signoff-6 (recorded), with the same open groups as slice-signoff-5
-  (setup -62.0 ps at SS on 81 north inputs, hold -2.9 ps at FF on 2 endpoints, 104 slew misses at SS at the
-  first cells behind north inputs whose wires run down the channels between the north banks on M3, and levels).
+- `l3d_slice` (release-1's routed top): slice-signoff-6 (recorded) failed LVS and DRC only because the top's GDS
+  still held the routed bank's cell, and its power read no bank power, since the bank's run had not finished.
+  With the GDS merged again with the final bank (``make slice``), partial runs pass LVS, DRC (358 of 1,786
+  windows), power (497.0 mW with the banks) and IR drop (0.82% VDD, 0.87% VSS). No full recorded run was made on
+  the merged GDS. Open as in slice-signoff-5: setup -62.0 ps at SS on 81 north inputs, hold -2.9 ps at FF on 2
+  endpoints, 104 slew misses at SS at the first cells behind north inputs whose wires run down the channels
+  between the north banks on M3, the `scan_out` ports without a buffer, and levels (the bank is OPEN).
 - The project's checks on these databases (release-1's top with bank-eco-4): scan shift through all 36 chains
   and SLVT share pass; SRAM-pin slack (16.9 ps against 25 ps, an estimate), flat timing (setup -29.2 ps in func
   and -54.0 ps in capture at SS, hold -8.3 ps at FF) and clock arrivals (8 of 214 figures, the bank registers
