@@ -16,11 +16,14 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
 # files are its product. The top's ECO runs the same way, but its product is still the routed top, since
 # no top ECO run has reached sign-off yet (runs/slice-eco.rst).
 BANK_FINAL := $(BANK_WORK)/results/asap7/l3d_bank/eco
+BANK_ECO1 := $(BANK_WORK)/results/asap7/l3d_bank/eco1
 SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
 SLICE_FINAL := $(SLICE_RESULTS)
 
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
+BANK_ECO1_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco1 \
+                DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 BANK_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco \
                 DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(SLICE_ROUTE_CORES) FLOW_VARIANT=eco \
@@ -117,11 +120,21 @@ $(2) do-6_report do-gds
 test -f $(1)/6_final.gds
 endef
 
-$(BANK_FINAL)/6_final.odb: $(BANK_RESULTS)/6_final.odb $(BUILD)/stamps/bank_eco.sha
-	$(call eco_inputs,$(BANK_FINAL),$(BANK_RESULTS))
-	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_bank_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_bank.tcl \
-	L3D_ECO_MARKERS=$(ROOT)/$(BANK_WORK)/reports/asap7/l3d_bank/base/5_route_drc.rpt \
-	L3D_ECO_SETUP_MARGIN=30 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=10 \
+# The bank's ECO runs twice. The second round repairs what the first round's own extraction shows: the
+# nets that the first round's repair_design split routed up to 10% slower than their placement estimates,
+# which left 8 slew misses at SS (bank-eco-4 and bank-eco-10). Its markers are the first round's.
+BANK_ECO_ENV = L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_bank_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_bank.tcl \
+               L3D_ECO_SETUP_MARGIN=30 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=10 L3D_ECO_SLEW_WIRE_UM=30
+
+$(BANK_ECO1)/6_final.odb: $(BANK_RESULTS)/6_final.odb $(BUILD)/stamps/bank_eco.sha
+	$(call eco_inputs,$(BANK_ECO1),$(BANK_RESULTS))
+	$(BANK_ECO_ENV) L3D_ECO_MARKERS=$(ROOT)/$(BANK_WORK)/reports/asap7/l3d_bank/base/5_route_drc.rpt \
+	$(BANK_ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/$(BANK_ECO1)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_outputs,$(BANK_ECO1),$(BANK_ECO1_ORFS))
+
+$(BANK_FINAL)/6_final.odb: $(BANK_ECO1)/6_final.odb
+	$(call eco_inputs,$(BANK_FINAL),$(BANK_ECO1))
+	$(BANK_ECO_ENV) L3D_ECO_MARKERS=$(ROOT)/$(BANK_WORK)/reports/asap7/l3d_bank/eco1/6_0_eco_drc.rpt \
 	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(BANK_FINAL)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(BANK_FINAL),$(BANK_ECO_ORFS))
 
@@ -188,7 +201,7 @@ $(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BAN
 	$(call eco_inputs,$(SLICE_ECO),$(SLICE_RESULTS))
 	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
-	L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
+	L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 L3D_ECO_SLEW_WIRE_UM=30 \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(SLICE_ECO),$(SLICE_ECO_ORFS))
 

@@ -186,6 +186,42 @@ set delay_cells [get_lib_cells HB*]
 set_dont_use $delay_cells
 repair_design -slew_margin 15 -cap_margin 0 -verbose
 eco_report "design repair"
+
+# SLEW ON ROUTED NETS
+# repair_design splits a net by its estimated wire, so two nets whose routes wander (net5780, 72 um
+# from its repeater to four loads, routed over 190 um) kept slews of up to 0.347 ns at SS in the
+# extraction that the second round of the bank's ECO reads (bank-eco-11). A net that still misses its
+# slew limit here is repaired once more, alone, with wires cut at L3D_ECO_SLEW_WIRE_UM; the others are
+# held meanwhile. A trial on bank-eco-10 with 30 um put 6 buffers in those 2 nets and left no miss,
+# where the same limit for every net put 827 buffers in 678 nets.
+proc slew_violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set slew_nets [slew_violating_nets]
+if {[llength $slew_nets] > 0} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getName] ni $slew_nets && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  eco_log "slew misses left on [llength $slew_nets] nets: $slew_nets"
+  repair_design -slew_margin 15 -cap_margin 0 -max_wire_length $::env(L3D_ECO_SLEW_WIRE_UM) -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  eco_report "slew nets repaired"
+}
 repair_timing -setup -setup_margin $::env(L3D_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
 eco_report "setup repair"
 unset_dont_use $delay_cells
@@ -281,6 +317,12 @@ if {[file exists $::env(L3D_ECO_MARKERS)]} {
 } else {
   error "ECO: no route markers at $::env(L3D_ECO_MARKERS)"
 }
+# A level's hook may name nets of its own to route again (::eco_redo_extra).
+if {[info exists ::eco_redo_extra]} {
+  foreach name $::eco_redo_extra {
+    dict set redo $name level
+  }
+}
 set dropped 0
 foreach name [dict keys $redo] {
   set net [$block findNet $name]
@@ -297,6 +339,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 
   -drc_report_iter_step 1 -verbose 1
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
+}
+if {[info procs eco_level_after_route] ne ""} {
+  eco_level_after_route
 }
 
 # FILL

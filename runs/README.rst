@@ -343,6 +343,51 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0
      - 0 router violations
      - 176,181
+   * - bank-eco-8
+     - l3d_bank
+     - the ECO stage without the port-chain swap, from bank-route-5; partial sign-off
+     - +4.8 (extracted, func)
+     - 0
+     - +10.2 (FF)
+     - incremental, not reported
+     - as bank-eco-4: 1 router violation, 11 M5 spacing at the SRAM clock wires in sign-off
+     - 15,513
+   * - bank-eco-9
+     - l3d_bank
+     - ECO with temporary obstructions beside the SRAM clock wires and at SRAM sides; not signed off
+     - +30.9 (flow estimate before routing)
+     - 0
+     - +10.1 (flow estimate)
+     - incremental, not reported
+     - 28 router violations after ten passes
+     - 15,513
+   * - bank-eco-10
+     - l3d_bank
+     - ECO routing the SRAM clock nets again on their guides; now the first of two rounds
+     - +30.9 (flow estimate before routing)
+     - 0
+     - +10.1 (flow estimate)
+     - incremental, not reported
+     - 1 router violation (g_macro[6] wdata[4], M4)
+     - 15,513
+   * - bank-eco-11
+     - l3d_bank
+     - second round on bank-eco-10 with its extraction; partial sign-off
+     - +3.4 (extracted)
+     - 0
+     - +5.7
+     - incremental, not reported
+     - 1 router violation (wdata[4]); no M5 spacing error; 9 slew misses at SS
+     - 15,513
+   * - bank-eco-12
+     - l3d_bank
+     - second round with the slew nets repaired alone at 30 um; the bank's product; bank-signoff-12 (recorded)
+     - +11.4 (extracted, func)
+     - 0
+     - +5.9
+     - incremental, not reported
+     - 1 router violation (wdata[4]), LVS clean, no slew miss
+     - 15,513
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -360,5 +405,5 @@ checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), 
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
-routed bank, bank-eco-1 to 4, with bank-signoff-9 to 11), slice-eco.rst (the ECO stage on the routed top,
+routed bank, bank-eco-1 to 12, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
 slice-eco-2 to 4, none adopted).

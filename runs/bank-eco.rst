@@ -93,3 +93,41 @@ top routing layer, so every SRAM net goes down a channel, and the two narrow cha
 across y = 49 um. Adding the layer above at zero capacity and routing 258 of those nets again took the markers
 from 5 to 3 in one trial and to 9 in another. The ECO's own reroute of the five marker nets ended clean, so that
 study was not taken further.
+
+Runs after bank-eco-4
+---------------------
+
+- bank-eco-8 is the stage with the port-chain swap taken out, run again from bank-route-5: the same result as
+  bank-eco-4 to the last figure (146 nets routed again, one router marker; in a partial sign-off run the same
+  marker, the same 11 M5 spacing errors at the SRAM clock wires and the same 8 slew misses at SS). It showed that
+  the removal changed nothing, and gave a database to study. On it, OpenROAD's own DRC check of the whole bank,
+  with the SRAM clock nets' rule in place and with it taken off, found none of the 11 errors that sign-off reads;
+  the wires sit 0.024 um from the 0.12 um clock wires, where the LEF's spacing table asks 0.072 um for that width.
+- bank-eco-9 put temporary M5 obstructions 0.024 um beside every wide SRAM clock wire (286 of them) and M2
+  guards along the SRAM sides at the base route's two macro markers, removed again before fill. The router then
+  counted its own guards against the clock wires and the nets at the SRAM sides: 28 violations left after ten
+  passes. Not signed off; the guards were dropped.
+- bank-eco-10 routes the nine SRAM clock nets again with the rest, along their own guides (M4 and M5, kept from
+  the base route), since the base route, which routed them with the others, had kept the spacing. One router
+  marker left: ``g_macro[6]`` ``wdata[4]``, M4 at (58.66, 54.92) um. The clock nets came back on M4 and M5 at the
+  rule's width (checked by the stage; it stops otherwise). This run is now the ECO's first round.
+- bank-eco-11 is a second round on bank-eco-10's database with its extraction (the first round's markers, the
+  same hook). Partial sign-off: the M5 spacing errors are gone, one M4 marker (``wdata[4]``), setup +3.4 ps and
+  hold +5.7 ps, but 9 slew misses at SS: repair_design saw them and inserted 3 buffers in 8 nets, yet net5780
+  (wire5781, BUFx12f, four loads 72 um away, routed over 190 um) and net5787 (wire5788, BUFx16f, 22 loads across
+  the bank) kept them, since it splits a net by its estimated wire.
+- bank-eco-12 is that second round with one more step: a net that still misses its slew limit after
+  repair_design is repaired once more, alone, with wires cut at 30 um (a trial on bank-eco-10 with 30 um for
+  those two nets alone put 6 buffers in them and left no miss; the same limit for every net put 827 buffers in
+  678 nets, and 60 um 277 buffers in 275 nets). The step finds no net in the first round, whose design repair
+  leaves no miss on its estimates (bank-eco-10's log), so bank-eco-10's database was kept as the first round's
+  rather than run again; a run from a clean build does both rounds.
+  Partial sign-off: routing 1 marker (``wdata[4]``, as above), electrical passes (no slew miss at any corner),
+  setup +11.4 ps at SS and hold +5.9 ps at its worst corner (+10.2 ps at FF in bank-eco-4: the SRAM clock nets' new routes move
+  the SRAM clock pins), LVS clean. The electrical pending row is removed.
+
+``make bank`` now runs both rounds: eco1 from the routed bank, eco (the product) from eco1.
+
+The last marker: the route climbs M5 on the track next to ``g_macro[6]``'s side (x = 58.716 um) and drops to M4
+there; the via's M4 landing stands 0.069 um from the SRAM's M4 obstruction, where the spacing table asks 0.072 um
+for a shape that wide. The router reports it and kept it through ten passes in each round.
