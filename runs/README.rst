@@ -388,6 +388,25 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - incremental, not reported
      - 1 router violation (wdata[4]), LVS clean, no slew miss
      - 15,513
+   * - bank-eco-13
+     - l3d_bank
+     - second round with fresh global routes for the marker nets at the SRAMs; not kept
+     - +32.7 (flow estimate before routing)
+     - 0
+     - +10.4 (flow estimate)
+     - incremental, not reported
+     - the same router violation (wdata[4])
+     - 15,513
+   * - slice-route-6
+     - l3d_slice
+     - routed top with the north channels closed to M2-M6 in global route, no HB repeaters, scan_out buffers;
+       the top's product; slice-signoff-7 (recorded, OPEN: slack, clocks, electrical, levels) against bank-eco-12
+     - -53.0 (extracted, func, 68 ring inputs)
+     - -1.087 (extracted, func)
+     - +11.6 (FF), +19.9 (SS)
+     - 0
+     - 0 router violations
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -405,5 +424,5 @@ checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), 
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
-routed bank, bank-eco-1 to 12, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
-slice-eco-2 to 4, none adopted).
+routed bank, bank-eco-1 to 13, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
+slice-eco-2 to 4, none adopted), slice-route-6.rst (the top with its north wires on M7).

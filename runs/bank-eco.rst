@@ -131,3 +131,8 @@ Runs after bank-eco-4
 The last marker: the route climbs M5 on the track next to ``g_macro[6]``'s side (x = 58.716 um) and drops to M4
 there; the via's M4 landing stands 0.069 um from the SRAM's M4 obstruction, where the spacing table asks 0.072 um
 for a shape that wide. The router reports it and kept it through ten passes in each round.
+
+- bank-eco-13 tried a third way at it: a second round (in a flow variant of its own, from bank-eco-10) in which
+  each net that a marker names beside an SRAM gets a new global route, its driver leaving the net and rejoining it
+  inside the incremental global route. The router ended with the same marker at the same place, so the change was
+  not kept and bank-eco-12 stays the product. The marker stays in signoff/pending after these three attempts.

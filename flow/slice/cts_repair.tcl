@@ -172,8 +172,13 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 # Slew and capacitance first, with a margin: the routed top had 826 slew misses at SS, most at port
 # buffers and the broadcast (slice-route-3).
+# The HB delay cells are barred from both: repair_design took HB1 cells as long-wire repeaters (167 in
+# release-1's top), and three of them in a row behind req_data[1] cost 180 ps at SS (slice-signoff-6).
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
 repair_design -slew_margin 30 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+unset_dont_use $delay_cells
 
 # Hold repair turned output port buffers into HB delay cells of up to 300 ps, driving 49 fF at 960 ps
 # of slew (slice-route-3). They are kept as sized, so that hold is mended by buffers of its own. An

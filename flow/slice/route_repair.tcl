@@ -7,8 +7,12 @@
 # global_route.tcl skips the flow's incremental calls.
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 estimate_parasitics -global_routing
+# The HB delay cells are kept for hold repair, as in the tree stage (cts_repair.tcl).
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
 repair_design -slew_margin 30 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
+unset_dont_use $delay_cells
 
 # Output port buffers stay as sized, as in the tree stage (cts_repair.tcl).
 set port_buffers [get_cells -quiet output*]

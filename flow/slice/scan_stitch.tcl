@@ -110,6 +110,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [port_side_net scan_en]
 set gates 0
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out\[*\]} [$bterm getName]]} {
     continue
@@ -127,7 +129,22 @@ foreach bterm [$block getBTerms] {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   incr gates
+  # The top's own chains end at scan_out ports that the RTL ties low, so they have no port buffer,
+  # and the gate drove the port itself (sign-off's port buffer check, release-1). Such a port gets
+  # a buffer of its own beside its gate.
+  if {[string match *dbBTerm* $load]} {
+    set port_net [odb::dbNet_create $block "[string map {[ _ ] {}} [$bterm getName]]_port"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "[string map {[ _ ] {}} [$bterm getName]]_buffer"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
 }
 if {$gates != 36} {
   error "gated $gates scan_out ports, expected 36"
 }
+puts "scan_out ports: $gates gated, $port_buffers given a buffer"
