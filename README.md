@@ -13,40 +13,37 @@ design review table are in doc/.
 
 ![The routed top](runs/l3d_slice_routed.png)
 
-The routed top of the release run (release-1, drawn from its GDS with the routed bank merged, the M8 and M9 supply
-mesh left out): the two rows of four banks, the spine between them, the north wires on M7 over the two middle banks
-of the north row, the ring pins on the west and east edges level with the spine, and the supply stacks down to every
-M5 strap of the banks. The bank is 108 x 143.64 um and the slice 467.424 x 376.920 um. The routed bank alone is in
-runs/l3d_bank_routed.png, and the placed cells of both levels in runs/l3d_bank_placed.png and
-runs/l3d_slice_placed.png, all from the same run.
+The routed top of slice-route-6 (drawn from its GDS with the final bank merged, the M8 and M9 supply mesh left
+out): the two rows of four banks, the spine between them, the north wires on M7 straight down over the two middle
+banks of the north row, the ring pins on the west and east edges level with the spine, and the supply stacks down
+to every M5 strap of the banks. The bank is 108 x 143.64 um and the slice 467.424 x 376.920 um. The final bank
+alone (bank-eco-12) is in runs/l3d_bank_routed.png, and the placed cells of both levels in
+runs/l3d_bank_placed.png (bank-route-5) and runs/l3d_slice_placed.png (slice-route-6).
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze).
 
-Since release 1.0 the routed bank goes through an ECO stage (flow/eco.tcl, runs/bank-eco.rst), and its product is
-bank-eco-4. The top's product is still the routed top of release-1, now signed off against the final bank's
-views, since no run of the top's ECO stage has reached sign-off (runs/slice-eco.rst). Where a row of the table
-below names bank-eco-4, bank-signoff-11 or slice-signoff-6, the figure comes from these runs; the others are
-release-1's.
+Since release 1.0 the routed bank goes through an ECO stage in two rounds (flow/eco.tcl, runs/bank-eco.rst), whose
+product is bank-eco-12, and the top was routed again (slice-route-6, runs/slice-route-6.rst) with its north wires
+kept on M7, no delay cells as long-wire repeaters and buffered `scan_out` ports. Where a row of the table below
+names bank-eco-12, bank-signoff-12, slice-route-6 or slice-signoff-7, the figure comes from these runs, at commit
+8090f2b; the others are release-1's.
 
-- `l3d_bank` (bank-eco-4): SIGNOFF OPEN in the recorded run bank-signoff-11, 26 checks passed (bank-signoff-10
-  had reported FAIL only because the pending slack row had nothing left under it). Setup passes at +4.8 ps in func and +1.7 ps in capture at SS, hold at +10.2 ps at FF, and LVS is clean.
-  Open: routing (one router violation at an SRAM pin in a row mouth, and 11 M5 spacing errors in sign-off's
-  check between rerouted SRAM nets and the 0.12 um SRAM clock wires, which the router does not report) and
-  electrical (8 slew misses at SS, worst 0.347 ns, on nets that the stage's repair split).
-- `l3d_slice` (release-1's routed top): slice-signoff-6 (recorded) failed LVS and DRC only because the top's GDS
-  still held the routed bank's cell, and its power read no bank power, since the bank's run had not finished.
-  With the GDS merged again with the final bank (``make slice``), partial runs pass LVS, DRC (358 of 1,786
-  windows), power (497.0 mW with the banks) and IR drop (0.82% VDD, 0.87% VSS). No full recorded run was made on
-  the merged GDS. Open as in slice-signoff-5: setup -62.0 ps at SS on 81 north inputs, hold -2.9 ps at FF on 2
-  endpoints, 104 slew misses at SS at the first cells behind north inputs whose wires run down the channels
-  between the north banks on M3, the `scan_out` ports without a buffer, and levels (the bank is OPEN).
-- The project's checks on these databases (release-1's top with bank-eco-4): scan shift through all 36 chains
-  and SLVT share pass; SRAM-pin slack (16.9 ps against 25 ps, an estimate), flat timing (setup -29.2 ps in func
-  and -54.0 ps in capture at SS, hold -8.3 ps at FF) and clock arrivals (8 of 214 figures, the bank registers
-  80.0 ps ahead of the top's at SS) fail. MBIST and the four-state reset on the netlists were not run again, and
-  their figures below are release-1's.
+- `l3d_bank` (bank-eco-12): SIGNOFF OPEN in the recorded run bank-signoff-12, 27 checks passed. Setup +33.9 ps in
+  func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss, LVS clean. Open: routing, one router
+  violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction, 0.069 um where 0.072 um is
+  asked), which three attempts left in place.
+- `l3d_slice` (slice-route-6 against bank-eco-12): SIGNOFF OPEN in the recorded run slice-signoff-7, 25 checks
+  passed, among them LVS, DRC, routing and IR drop. Open: slack (setup -53.0 ps at SS on 68 ring inputs, each
+  behind three HB4 hold cells, since the ring registers are clocked 86 ps before the port budgets' reference at
+  SS; hold passes at +11.6 ps), electrical (60 slew misses at SS, all at the spine end of a north input's 146 um
+  M7 wire, which no repeater can break since no rows lie over the north banks), clocks (clock slew 65.5 ps at TT
+  on three sinks of one leaf, against 60) and levels (the bank is OPEN).
+- The project's checks on this pair: floorplan and scan, the four-state reset and MBIST (10,501 cycles) on the
+  RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps against 25 ps, an estimate) and
+  SLVT share pass; flat timing (setup -29.1 ps at SS on the same ring inputs; hold passes, +3.3 ps at FF) and
+  clock arrivals (6 of 214 figures, the bank registers 44.2 ps ahead of the top's mean at SS) fail.
 
 Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
 cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
@@ -74,29 +71,29 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), release-1 |
-| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), release-1 |
-| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (routed bank), `make mbist-netlist` (routed top with eight routed banks, zero delay), release-1 |
-| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and the same netlists, release-1 |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-11 (bank-eco-4), slice-signoff-5 (release-1) |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-11 (bank-eco-4), slice-signoff-6 |
-| Bank setup slack at SS, extracted | not negative | +4.8 ps in func and mbist, +1.7 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-11 (bank-eco-4) |
-| Bank hold slack at FF | not negative | +10.2 ps, none missed (+26.8 ps at SS) | bank-signoff-11 (bank-eco-4) |
-| Top setup slack at SS | not negative | -62.0 ps (`req_data[1]` to `u_steer`), 81 endpoints; flat -29.2 ps in func, -54.0 ps in capture | slice-signoff-6, `make flat-timing` (release-1 top, bank-eco-4) |
-| Top hold slack at FF | not negative | -2.9 ps (`u_bank5` to `u_return`), 2 endpoints, against the final bank's views; flat -8.3 ps at FF, -6.2 ps at SS | slice-signoff-6, `make flat-timing` (release-1 top, bank-eco-4) |
-| SRAM-pin setup slack in func at SS | at least 25 ps | 16.9 ps at `g_macro[1]` `wd_in[23]`, an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-4) |
-| Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist, with the new buffers at `scan_out` | `make scan-netlist` (bank-eco-4) |
-| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (release-1 top, bank-eco-4) |
-| SLVT share | at most 25% of cells | bank 12.6% (2,146 of 16,999); top 19.4% (8,299 of 42,748) | `make slvt-share` (bank-eco-4, release-1 top) |
+| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-7 |
+| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-7 |
+| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (slice-route-6 with eight bank-eco-12 netlists, zero delay) |
+| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (slice-route-6, bank-eco-12) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12, slice-signoff-7 |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12, slice-signoff-7 |
+| Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 (bank-eco-12) |
+| Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 (bank-eco-12) |
+| Top setup slack at SS | not negative | -53.0 ps (`ring_in[36]` to `u_ring_west`), 68 endpoints; flat -29.1 ps in func, mbist and capture | slice-signoff-7, `make flat-timing` (slice-route-6, bank-eco-12) |
+| Top hold slack at FF | not negative | +11.6 ps, none missed (+19.9 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-7, `make flat-timing` (slice-route-6, bank-eco-12) |
+| SRAM-pin setup slack in func at SS | at least 25 ps | 35.6 ps at `g_macro[2]` `wd_in[43]` in the bank alone, 40.7 ps in the top; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12, slice-route-6) |
+| Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist | `make scan-netlist` (bank-eco-12) |
+| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (slice-route-6, bank-eco-12) |
+| SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 21.5% (9,099 of 42,246) | `make slvt-share` (bank-eco-12, slice-route-6) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 1 router violation at an SRAM pin and 11 M5 spacing errors at the SRAM clock wires in sign-off's check; LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-11 (bank-eco-4) |
-| Top routing | no overflow | no overflow, no router violation after five passes, LVS clean | release-1 |
-| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-5 (release-1) |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37% VDD, 0.29% VSS; top 0.82% VDD, 0.87% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-8, slice-signoff-5 (release-1) |
-| Top clocks | 60 ps clock slew, 50 ps port skew | 57.6 ps at TT; port skew 31.8 ps at SS, 26.0 ps at FF | slice-signoff-5 (release-1) |
-| Power | none set | bank 59.04 mW; top 497.0 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-8, slice-signoff-5 (release-1) |
-| Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 16,954 routed without taps, fill and decap | release-1 |
-| Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,748 routed without taps, fill and decap | release-1 |
+| Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 (bank-eco-12) |
+| Top routing | no overflow | no overflow, no router violation after five passes, LVS clean | slice-route-6, slice-signoff-7 |
+| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-7 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12, slice-signoff-7 |
+| Top clocks | 60 ps clock slew, 50 ps port skew | 65.5 ps at TT on three sinks of one leaf (missed); port skew 31.7 ps | slice-signoff-7 |
+| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12, slice-signoff-7 |
+| Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12 |
+| Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,246 routed without taps, fill and decap | slice-route-6 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
 
 `DECODE_LANES` is 8, the largest setting, which comes nearest the estimate of 22,000 cells a bank. At 4 lanes all
@@ -117,10 +114,10 @@ a long run.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: model tests, the bench, mutants and coverage through `signoff`, the bank flow through placement, the floorplan and scan check, the scan shift, SLVT and four-state reset checks, and `signoff run --early` on both levels |
-| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and the final bank's views in its ECO stage; the bank's sign-off runs beside the top's routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
+| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and is signed off against the final bank's views with the final bank's GDS merged into its own; the bank's sign-off runs beside the top's routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
 | `make model` | The code proofs and the two Murphi models (outside CI, about 2 minutes) |
-| `make bank-place`, `make bank-route`, `make bank` | The bank partition through placement, to its routed GDS, or through the ECO stage to its final GDS |
-| `make slice-place`, `make slice-route`, `make slice` | The top through placement, to its routed GDS (from the routed bank's views), or through the ECO stage (from the final bank's views) |
+| `make bank-place`, `make bank-route`, `make bank` | The bank partition through placement, to its routed GDS, or through the two rounds of the ECO stage to its final GDS |
+| `make slice-place`, `make slice-route`, `make slice`, `make slice-eco` | The top through placement, to its routed GDS (from the routed bank's views), that GDS merged again with the final bank's (the top's product), or the top's ECO stage against the final bank's views (kept, not the product: runs/slice-eco.rst) |
 | `make flat-timing`, `make sram-pins`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
 | `make netlist-checks` | MBIST (`make mbist-netlist`), the four-state reset (`make reset-netlist`) and the scan shift (`make scan-netlist`) on the routed netlists, rules in flow/netlist_checks.mk, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
