@@ -12,13 +12,13 @@ BANK_WORK := $(BUILD)/l3d_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/l3d_bank/base
 SLICE_WORK := $(BUILD)/l3d_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
-# The routed bank goes through the ECO stage (flow/eco.tcl) in a flow variant of its own, whose 6_final
-# files are its product. The top's ECO runs the same way, but its product is still the routed top, since
-# no top ECO run has reached sign-off yet (runs/slice-eco.rst).
+# The routed bank goes through the ECO stage (flow/eco.tcl) in flow variants of its own, whose last 6_final
+# files are its product. The top's ECO runs the same way, and its 6_final files are the top's product
+# (slice-eco-6, runs/slice-eco.rst).
 BANK_FINAL := $(BANK_WORK)/results/asap7/l3d_bank/eco
 BANK_ECO1 := $(BANK_WORK)/results/asap7/l3d_bank/eco1
 SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
-SLICE_FINAL := $(SLICE_RESULTS)
+SLICE_FINAL := $(SLICE_ECO)
 
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
@@ -58,7 +58,7 @@ STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(s
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
 STAMP_slice_flow = $(filter-out flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
 STAMP_bank_eco = flow/eco.tcl flow/eco_bank.tcl
-STAMP_slice_eco = flow/eco.tcl
+STAMP_slice_eco = flow/eco.tcl flow/eco_slice.tcl
 
 # CI
 ci:
@@ -199,17 +199,17 @@ slice-route: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
 	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
 	$(call eco_inputs,$(SLICE_ECO),$(SLICE_RESULTS))
-	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc \
+	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl L3D_ECO_HOLD_KEEP=20 \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
-	L3D_ECO_SETUP_MARGIN=20 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 L3D_ECO_SLEW_WIRE_UM=30 \
+	L3D_ECO_SETUP_MARGIN=0 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(SLICE_ECO),$(SLICE_ECO_ORFS))
 
 slice-eco: $(SLICE_ECO)/6_final.odb
 
-# The routed top's GDS is merged again with the final bank's layout, which sign-off reads as the bank's own.
-$(SLICE_FINAL)/6_final_bank.gds: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.gds
-	$(SLICE_ORFS) BANK_VIEWS=$(ROOT)/$(BANK_FINAL) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef do-gds
+# The top's ECO merges its GDS with the final bank's layout (its flow reads the final bank's views), which
+# sign-off reads as the bank's own.
+$(SLICE_FINAL)/6_final_bank.gds: $(SLICE_FINAL)/6_final.odb
 	cp $(SLICE_FINAL)/6_final.gds $@
 
 slice: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final_bank.gds $(BANK_FINAL_VIEWS)

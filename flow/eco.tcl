@@ -201,12 +201,25 @@ proc slew_violating_nets {} {
   set nets {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
-      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+      # A pin of a cell, or a port (the report names ports by their own names).
+      set object [get_pins -quiet $pin_name]
+      if {$object eq ""} {
+        set object [get_ports -quiet $pin_name]
+      }
+      if {$object eq ""} {
+        error "ECO: slew report names $pin_name, which is neither a pin nor a port"
+      }
+      dict set nets [get_full_name [get_nets -of_objects $object]] 1
     }
   }
   return [dict keys $nets]
 }
-set slew_nets [slew_violating_nets]
+# The step runs where L3D_ECO_SLEW_WIRE_UM is set (the bank). The top's slew misses lie on port nets, which
+# stay as routed.
+set slew_nets {}
+if {[env_var_exists_and_non_empty L3D_ECO_SLEW_WIRE_UM]} {
+  set slew_nets [slew_violating_nets]
+}
 if {[llength $slew_nets] > 0} {
   set held {}
   foreach net [$block getNets] {

@@ -400,12 +400,22 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
    * - slice-route-6
      - l3d_slice
      - routed top with the north channels closed to M2-M6 in global route, no HB repeaters, scan_out buffers;
-       the top's product; slice-signoff-7 (recorded, OPEN: slack, clocks, electrical, levels) against bank-eco-12
+       slice-signoff-7 (recorded, OPEN: slack, clocks, electrical, levels) against bank-eco-12
      - -53.0 (extracted, func, 68 ring inputs)
      - -1.087 (extracted, func)
      - +11.6 (FF), +19.9 (SS)
      - 0
      - 0 router violations
+     - 176,181
+   * - slice-eco-6
+     - l3d_slice
+     - the top's ECO with a delay cell out of (or made HB1 in) each ring input that missed setup; the top's
+       product; slice-signoff-8 (recorded, OPEN: clocks, electrical, levels) against bank-eco-12
+     - +13.0 (extracted, func)
+     - 0
+     - +11.6 (FF), +20.2 (SS)
+     - incremental, not reported
+     - 0 router violations after four passes, LVS clean
      - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
@@ -425,4 +435,4 @@ bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), 
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
 routed bank, bank-eco-1 to 13, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
-slice-eco-2 to 4, none adopted), slice-route-6.rst (the top with its north wires on M7).
+slice-eco-2 to 6, slice-eco-6 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7).

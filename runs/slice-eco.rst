@@ -51,3 +51,38 @@ Open
 
 The north input slews stay open until their wires leave the channels in the top's own routing. A blockage has
 to leave the supply stacks' shapes out, and it belongs ahead of the top's global route, not in the ECO.
+
+slice-eco-6: delay cells out of the ring inputs
+-----------------------------------------------
+
+On slice-route-6 the only setup misses at SS were 68 ring inputs (-53.0 ps in slice-signoff-7). Each carries
+three HB4 delay cells from the flow's hold repair (377 ps at SS); at FF, ``ring_in[36]`` held by 95.9 ps against
+the three cells' 129 ps (an OpenSTA session of our own on the routed top with sign-off's FF extraction and
+constraints). The stage now takes a level hook for the top (flow/eco_slice.tcl): for each input whose chain of
+single-load buffers ends at a register that misses setup, the first delay cell off the port's own net is taken
+out when the register's FF hold slack less that cell's delay leaves 20 ps; otherwise it becomes the smallest HB
+cell that leaves 20 ps. The top's setup repair runs with no margin, and the slew step of the bank's second round
+is off for the top (its slew misses lie on port nets, which stay as routed; the step had stopped on a pin name
+it could not look up).
+
+- A first try, with removal only, took out 40 cells and kept 28 for hold; setup was still -33.5 ps on 28
+  endpoints by the stage's estimate, and it was stopped at setup repair.
+- slice-eco-6 took out 40 and made 28 HB1: setup +13.2 ps and hold +11.6 ps by the stage's estimate, nothing
+  for the repairs to do, 150 nets routed again.
+- Its partial sign-off run (slack, electrical, clocks, routing, LVS; the constraints of signoff/l3d_slice.toml on
+  the stage's database) passed slack (setup +13.0 ps at SS, hold +11.6 ps), routing (no router violation after
+  four passes) and LVS; electrical (the same 60 north-input slews) and clocks (65.4 ps at TT on the same leaf)
+  stay open. The top's product is now this stage's database (``make slice``; the Makefile's SLICE_FINAL and
+  signoff/l3d_slice.toml point at it), and its recorded run is slice-signoff-8.
+
+slice-signoff-8 (recorded, ``make signoff-slice-record``) on slice-eco-6 against bank-eco-12: SIGNOFF OPEN, 26 checks
+passed, open clocks, electrical and levels (the bank is OPEN). Setup +13.0 ps at SS, hold +11.6 ps at FF and
++20.2 ps at SS; DRC (358 of 1,786 windows), LVS, routing, IR drop (0.82% VDD, 0.74% VSS) and power (497.2 mW with
+the banks, SRAMs at 3.5 mW each, an estimate) pass; mutants 30 of 30 and 19 of 20 in control logic.
+
+The project's checks on slice-eco-6 with bank-eco-12 (``make -k checks``): floorplan and scan, four-state reset
+on the RTL and the netlists, MBIST on the netlists (10,501 cycles, the planted-fault run too), scan shift (36
+chains, 22,479 flops), SRAM-pin slack (35.6 ps, 40.7 ps in the top) and SLVT share (bank 12.6%, top 21.5%, 9,099
+of 42,229) pass. Flat timing: setup -8.1 ps at SS in func and mbist and -8.2 ps in capture (``u_bank`` into
+``u_return/ret_data[5]``), -29.1 ps before the ECO; hold passes in every session (+3.3 ps at FF). Clock arrivals:
+6 of 214 figures miss (the bank registers 44.1 ps ahead of the top's mean at SS).

@@ -94,3 +94,6 @@ The project's checks on this pair:
    clock arrivals         fail: 6 of 214 figures (8 before); the bank registers 44.2 ps ahead of the top's mean
                           at SS (80.0 before), the bank pins spread over 17.2 ps, the views and flat timing 16.1
                           to 19.6 ps apart at SS
+
+The top's product moved on to slice-eco-6, the top's ECO stage run on this database (runs/slice-eco.rst), which
+clears the ring inputs' setup.

@@ -13,7 +13,7 @@ design review table are in doc/.
 
 ![The routed top](runs/l3d_slice_routed.png)
 
-The routed top of slice-route-6 (drawn from its GDS with the final bank merged, the M8 and M9 supply mesh left
+The routed top of slice-eco-6 (drawn from its GDS with the final bank merged, the M8 and M9 supply mesh left
 out): the two rows of four banks, the spine between them, the north wires on M7 straight down over the two middle
 banks of the north row, the ring pins on the west and east edges level with the spine, and the supply stacks down
 to every M5 strap of the banks. The bank is 108 x 143.64 um and the slice 467.424 x 376.920 um. The final bank
@@ -26,24 +26,25 @@ The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specificat
 
 Since release 1.0 the routed bank goes through an ECO stage in two rounds (flow/eco.tcl, runs/bank-eco.rst), whose
 product is bank-eco-12, and the top was routed again (slice-route-6, runs/slice-route-6.rst) with its north wires
-kept on M7, no delay cells as long-wire repeaters and buffered `scan_out` ports. Where a row of the table below
-names bank-eco-12, bank-signoff-12, slice-route-6 or slice-signoff-7, the figure comes from these runs, at commit
-8090f2b; the others are release-1's.
+kept on M7, no delay cells as long-wire repeaters and buffered `scan_out` ports, then taken through its own ECO
+stage (slice-eco-6, runs/slice-eco.rst), which takes a delay cell out of each ring input that missed setup. Where
+a row of the table below names bank-eco-12, bank-signoff-12, slice-route-6, slice-eco-6 or slice-signoff-8, the
+figure comes from these runs; the others are release-1's.
 
 - `l3d_bank` (bank-eco-12): SIGNOFF OPEN in the recorded run bank-signoff-12, 27 checks passed. Setup +33.9 ps in
   func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss, LVS clean. Open: routing, one router
   violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction, 0.069 um where 0.072 um is
   asked), which three attempts left in place.
-- `l3d_slice` (slice-route-6 against bank-eco-12): SIGNOFF OPEN in the recorded run slice-signoff-7, 25 checks
-  passed, among them LVS, DRC, routing and IR drop. Open: slack (setup -53.0 ps at SS on 68 ring inputs, each
-  behind three HB4 hold cells, since the ring registers are clocked 86 ps before the port budgets' reference at
-  SS; hold passes at +11.6 ps), electrical (60 slew misses at SS, all at the spine end of a north input's 146 um
-  M7 wire, which no repeater can break since no rows lie over the north banks), clocks (clock slew 65.5 ps at TT
-  on three sinks of one leaf, against 60) and levels (the bank is OPEN).
+- `l3d_slice` (slice-eco-6 against bank-eco-12): SIGNOFF OPEN in the recorded run slice-signoff-8, 26 checks
+  passed, among them slack (setup +13.0 ps at SS, hold +11.6 ps at FF), LVS, DRC, routing and IR drop. Open:
+  electrical (60 slew misses at SS, all at the spine end of a north input's 146 um M7 wire, which no repeater can
+  break since no rows lie over the north banks), clocks (clock slew 65.4 ps at TT on three sinks of one leaf,
+  against 60) and levels (the bank is OPEN).
+
 - The project's checks on this pair: floorplan and scan, the four-state reset and MBIST (10,501 cycles) on the
   RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps against 25 ps, an estimate) and
-  SLVT share pass; flat timing (setup -29.1 ps at SS on the same ring inputs; hold passes, +3.3 ps at FF) and
-  clock arrivals (6 of 214 figures, the bank registers 44.2 ps ahead of the top's mean at SS) fail.
+  SLVT share pass; flat timing (setup -8.1 ps at SS into `u_return`; hold passes, +3.3 ps at FF) and clock
+  arrivals (6 of 214 figures, the bank registers 44.1 ps ahead of the top's mean at SS) fail.
 
 Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
 cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
@@ -71,29 +72,29 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-7 |
-| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-7 |
-| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (slice-route-6 with eight bank-eco-12 netlists, zero delay) |
-| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (slice-route-6, bank-eco-12) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12, slice-signoff-7 |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12, slice-signoff-7 |
+| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-8 |
+| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-8 |
+| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (slice-eco-6 with eight bank-eco-12 netlists, zero delay) |
+| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (slice-eco-6, bank-eco-12) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12, slice-signoff-8 |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12, slice-signoff-8 |
 | Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 (bank-eco-12) |
 | Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 (bank-eco-12) |
-| Top setup slack at SS | not negative | -53.0 ps (`ring_in[36]` to `u_ring_west`), 68 endpoints; flat -29.1 ps in func, mbist and capture | slice-signoff-7, `make flat-timing` (slice-route-6, bank-eco-12) |
-| Top hold slack at FF | not negative | +11.6 ps, none missed (+19.9 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-7, `make flat-timing` (slice-route-6, bank-eco-12) |
-| SRAM-pin setup slack in func at SS | at least 25 ps | 35.6 ps at `g_macro[2]` `wd_in[43]` in the bank alone, 40.7 ps in the top; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12, slice-route-6) |
+| Top setup slack at SS | not negative | +13.0 ps, none missed; flat -8.1 ps in func and mbist, -8.2 ps in capture (into `u_return`) | slice-signoff-8, `make flat-timing` (slice-eco-6, bank-eco-12) |
+| Top hold slack at FF | not negative | +11.6 ps, none missed (+20.2 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-8, `make flat-timing` (slice-eco-6, bank-eco-12) |
+| SRAM-pin setup slack in func at SS | at least 25 ps | 35.6 ps at `g_macro[2]` `wd_in[43]` in the bank alone, 40.7 ps in the top; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12, slice-eco-6) |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist | `make scan-netlist` (bank-eco-12) |
-| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (slice-route-6, bank-eco-12) |
-| SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 21.5% (9,099 of 42,246) | `make slvt-share` (bank-eco-12, slice-route-6) |
+| Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (slice-eco-6, bank-eco-12) |
+| SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 21.5% (9,099 of 42,229) | `make slvt-share` (bank-eco-12, slice-eco-6) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
 | Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 (bank-eco-12) |
-| Top routing | no overflow | no overflow, no router violation after five passes, LVS clean | slice-route-6, slice-signoff-7 |
-| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-7 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12, slice-signoff-7 |
-| Top clocks | 60 ps clock slew, 50 ps port skew | 65.5 ps at TT on three sinks of one leaf (missed); port skew 31.7 ps | slice-signoff-7 |
-| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12, slice-signoff-7 |
+| Top routing | no overflow | no overflow (slice-route-6), no router violation after five passes and after the ECO's four, LVS clean | slice-route-6, slice-eco-6, slice-signoff-8 |
+| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-8 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12, slice-signoff-8 |
+| Top clocks | 60 ps clock slew, 50 ps port skew | 65.4 ps at TT on three sinks of one leaf (missed); port skew 31.6 ps | slice-signoff-8 |
+| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12, slice-signoff-8 |
 | Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12 |
-| Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,246 routed without taps, fill and decap | slice-route-6 |
+| Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,229 routed without taps, fill and decap | slice-eco-6 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
 
 `DECODE_LANES` is 8, the largest setting, which comes nearest the estimate of 22,000 cells a bank. At 4 lanes all
@@ -114,10 +115,10 @@ a long run.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: model tests, the bench, mutants and coverage through `signoff`, the bank flow through placement, the floorplan and scan check, the scan shift, SLVT and four-state reset checks, and `signoff run --early` on both levels |
-| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and is signed off against the final bank's views with the final bank's GDS merged into its own; the bank's sign-off runs beside the top's routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
+| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and the final bank's views in its ECO stage, whose GDS holds the final bank's; the bank's sign-off runs beside the top's routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
 | `make model` | The code proofs and the two Murphi models (outside CI, about 2 minutes) |
 | `make bank-place`, `make bank-route`, `make bank` | The bank partition through placement, to its routed GDS, or through the two rounds of the ECO stage to its final GDS |
-| `make slice-place`, `make slice-route`, `make slice`, `make slice-eco` | The top through placement, to its routed GDS (from the routed bank's views), that GDS merged again with the final bank's (the top's product), or the top's ECO stage against the final bank's views (kept, not the product: runs/slice-eco.rst) |
+| `make slice-place`, `make slice-route`, `make slice` | The top through placement, to its routed GDS (from the routed bank's views), or through its ECO stage against the final bank's views to its final GDS with the final bank merged (the top's product) |
 | `make flat-timing`, `make sram-pins`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
 | `make netlist-checks` | MBIST (`make mbist-netlist`), the four-state reset (`make reset-netlist`) and the scan shift (`make scan-netlist`) on the routed netlists, rules in flow/netlist_checks.mk, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
