@@ -283,11 +283,14 @@ slvt-share: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 ifeq ($(RELEASE),1)
 BANK_SIGNOFF_JOBS ?= 3
 SLICE_SIGNOFF_JOBS ?= 6
+# The two runs of a level take two of make's jobs, so a phase holds a third for the work beside them.
+SIGNOFF_PHASE_JOBS := 3
 signoff-bank: signoff-bank-record signoff-bank-release
 signoff-slice: signoff-slice-record signoff-slice-release
 else
 BANK_SIGNOFF_JOBS ?= 3
 SLICE_SIGNOFF_JOBS ?= 10
+SIGNOFF_PHASE_JOBS := 2
 signoff-bank: bank
 	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS)
 
@@ -317,8 +320,8 @@ SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -j2 bank slice-place
-	$(MAKE) -k -j2 signoff-bank slice || echo "signoff-bank or slice failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k -j2 signoff-slice checks || echo "signoff-slice or checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -j$(SIGNOFF_PHASE_JOBS) signoff-bank slice || echo "signoff-bank or slice failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -j$(SIGNOFF_PHASE_JOBS) signoff-slice checks || echo "signoff-slice or checks failed" >> $(SIGNOFF_FAILED)
 	@if test -s $(SIGNOFF_FAILED); then cat $(SIGNOFF_FAILED); exit 1; fi
 
 # PICTURES
