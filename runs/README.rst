@@ -418,6 +418,27 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0 router violations after four passes, LVS clean
      - 176,181
 
+   * - release-2 (bank)
+     - l3d_bank
+     - GDS from a clean clone of 3829bda by ``make signoff RELEASE=1``; bank-signoff-13 (recorded, OPEN: routing)
+       and bank-release-2 (FAIL: routing); the same figures as bank-eco-12 to the last digit
+     - +33.9 (extracted, func); +11.4 (capture)
+     - 0
+     - +5.9 (FF), +27.3 (SS)
+     - incremental, not reported
+     - 1 router violation, LVS clean
+     - 15,513
+   * - release-2 (top)
+     - l3d_slice
+     - the same run: clock tree and global route with repair, then stopped in detailed routing (the run would
+       have outlasted the work session)
+     - -39.0 (flow's estimate after global route repair)
+     - not reported
+     - +20.6 (flow's estimate)
+     - 0
+     - not routed
+     - 176,181
+
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
 slice-route-1.rst, slice-route-2.rst, bank-route-2.rst (with bank-signoff-2), flat-timing-2.rst,
@@ -435,4 +456,6 @@ bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), 
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
 routed bank, bank-eco-1 to 13, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
-slice-eco-2 to 6, slice-eco-6 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7).
+slice-eco-2 to 6, slice-eco-6 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7),
+release-2.rst (a second ``make signoff RELEASE=1`` from a clean clone: the bank to its sign-off, the top stopped
+in detailed routing).

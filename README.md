@@ -34,7 +34,10 @@ figure comes from these runs; the others are release-1's.
 - `l3d_bank` (bank-eco-12): SIGNOFF OPEN in the recorded run bank-signoff-12, 27 checks passed. Setup +33.9 ps in
   func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss, LVS clean. Open: routing, one router
   violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction, 0.069 um where 0.072 um is
-  asked), which three attempts left in place.
+  asked), which three attempts left in place. The bank rebuilt from a clean clone of commit 3829bda in release-2
+  (runs/release-2.rst) gave the same figures to the last digit: SIGNOFF OPEN in its recorded run bank-signoff-13
+  (26 passed, the record item not applicable since it writes the figures) and SIGNOFF FAIL under the release bars
+  in bank-release-2 (27 passed, routing failed).
 - `l3d_slice` (slice-eco-6 against bank-eco-12): SIGNOFF OPEN in the recorded run slice-signoff-8, 26 checks
   passed, among them slack (setup +13.0 ps at SS, hold +11.6 ps at FF), LVS, DRC, routing and IR drop. Open:
   electrical (60 slew misses at SS, all at the spine end of a north input's 146 um M7 wire, which no repeater can
@@ -45,6 +48,12 @@ figure comes from these runs; the others are release-1's.
   RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps against 25 ps, an estimate) and
   SLVT share pass; flat timing (setup -8.1 ps at SS into `u_return`; hold passes, +3.3 ps at FF) and clock
   arrivals (6 of 214 figures, the bank registers 44.1 ps ahead of the top's mean at SS) fail.
+
+A second release run, release-2 (runs/release-2.rst), ran `make signoff RELEASE=1` from a clean clone of commit
+3829bda on a new machine to replace release-1. It rebuilt and signed off the bank as above, and was stopped
+during the top's detailed routing, since the top's stages ran far longer on that machine than before and would
+have outlasted the work session. The top's figures above are therefore those of the runs built stage by stage
+(slice-eco-6 and slice-signoff-8), and release 1.0 stays release-1.
 
 Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
 cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
@@ -76,10 +85,10 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-8 |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (slice-eco-6 with eight bank-eco-12 netlists, zero delay) |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (slice-eco-6, bank-eco-12) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12, slice-signoff-8 |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12, slice-signoff-8 |
-| Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 (bank-eco-12) |
-| Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 (bank-eco-12) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12 and 13, slice-signoff-8 |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12 and 13, slice-signoff-8 |
+| Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 and 13 (bank-eco-12) |
+| Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 and 13 (bank-eco-12) |
 | Top setup slack at SS | not negative | +13.0 ps, none missed; flat -8.1 ps in func and mbist, -8.2 ps in capture (into `u_return`) | slice-signoff-8, `make flat-timing` (slice-eco-6, bank-eco-12) |
 | Top hold slack at FF | not negative | +11.6 ps, none missed (+20.2 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-8, `make flat-timing` (slice-eco-6, bank-eco-12) |
 | SRAM-pin setup slack in func at SS | at least 25 ps | 35.6 ps at `g_macro[2]` `wd_in[43]` in the bank alone, 40.7 ps in the top; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12, slice-eco-6) |
@@ -87,12 +96,12 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (slice-eco-6, bank-eco-12) |
 | SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 21.5% (9,099 of 42,229) | `make slvt-share` (bank-eco-12, slice-eco-6) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 (bank-eco-12) |
+| Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 and 13 (bank-eco-12) |
 | Top routing | no overflow | no overflow (slice-route-6), no router violation after five passes and after the ECO's four, LVS clean | slice-route-6, slice-eco-6, slice-signoff-8 |
 | Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-8 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12, slice-signoff-8 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12 and 13, slice-signoff-8 |
 | Top clocks | 60 ps clock slew, 50 ps port skew | 65.4 ps at TT on three sinks of one leaf (missed); port skew 31.6 ps | slice-signoff-8 |
-| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12, slice-signoff-8 |
+| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12 and 13, slice-signoff-8 |
 | Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12 |
 | Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,229 routed without taps, fill and decap | slice-eco-6 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
