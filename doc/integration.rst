@@ -11,8 +11,8 @@ that places, clocks, powers and tests it. What is seen at the ports is
 specified in the interface document (nukupuu-l3d interface), and the design
 itself in the specification (nukupuu-l3d specification).
 
-The figures below come from the release run (release-1: ``make signoff
-RELEASE=1`` from a clean checkout), both levels routed in it, and the clock
+The figures below come from the release run (release-2: ``make signoff
+RELEASE=1`` from a clean checkout, resumed once after a stop), both levels routed in it, and the clock
 figures from ``make views`` on those databases. The design is not
 signed off, and its open misses are listed in signoff/pending.
 
@@ -99,7 +99,7 @@ build/views/l3d_slice_ring_pins.tsv, one row per bit (bit, ``ring_in``
 height, ``ring_out`` height, layer, heights in um), and the script that
 writes it, scripts/ring_pin_order.py, fails when a bit breaks the rule. It is
 first run on tests/cases/ring_pins_offset.def, in which one bit is out of
-line, and must reject it. On the release run (release-1) all 288 bits pass,
+line, and must reject it. On the release run (release-2) all 288 bits pass,
 from 160.848 to 215.952 um on M6.
 
 Clock
@@ -123,7 +123,7 @@ top's netlist with the bank's netlist in all eight instances and the
 extracted parasitics of both, with no derate. The figures are the arrival of
 the rising edge at each register clock pin, in ps from ``clk``
 (build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, written
-by ``make views`` on the databases of the release run, release-1).
+by ``make views`` on the databases of the release run, release-2).
 
 .. list-table::
    :header-rows: 1
@@ -137,48 +137,49 @@ by ``make views`` on the databases of the release run, release-1).
      - FF mean
    * - Top registers
      - 4,335
-     - 600.5 to 669.4
-     - 631.2
-     - 362.9 to 425.3
-     - 397.7
+     - 629.2 to 705.0
+     - 662.7
+     - 367.5 to 435.2
+     - 403.6
    * - Bank registers, all eight banks
      - 18,144
-     - 538.4 to 599.2
-     - 564.4
-     - 346.6 to 400.1
-     - 369.0
+     - 605.3 to 668.7
+     - 632.0
+     - 378.0 to 433.3
+     - 401.1
    * - SRAM clock pins
      - 72
-     - 536.8 to 586.7
-     - 563.6
-     - 368.9 to 413.0
-     - 389.6
+     - 604.6 to 663.3
+     - 633.8
+     - 395.9 to 459.3
+     - 424.3
    * - Every sink
      - 22,551
-     - 536.8 to 669.4
-     - 577.2
-     - 346.6 to 425.3
-     - 374.6
+     - 604.6 to 705.0
+     - 637.9
+     - 367.5 to 459.3
+     - 401.7
 
-The skew across every sink is 132.6 ps at SS and 78.7 ps at FF. Within the
-top's registers it is 68.9 ps at SS and 62.4 ps at FF, and within one bank
-39.3 ps at SS and 35.5 ps at FF. The rest is between the levels: each bank's
-registers run ahead of the top's, by 53.9 ps (``u_bank0``) to 75.5 ps
-(``u_bank7``) in the mean at SS and by 17.8 to 35.8 ps at FF.
-The bank clock pins are reached at 306.8 to 324.1 ps at SS and 204.5 to
-220.4 ps at FF, measured at the first cells inside the banks. This skew costs
+The skew across every sink is 100.4 ps at SS and 91.8 ps at FF. Within the
+top's registers it is 75.8 ps at SS and 67.6 ps at FF, and within one bank
+41.3 ps at SS and 37.3 ps at FF. The rest is between the levels: each bank's
+registers run ahead of the top's by 17.5 ps (``u_bank0``) to 39.7 ps
+(``u_bank7``) in the mean at SS; at FF they range from 8.3 ps behind the
+top's mean (``u_bank0``) to 9.7 ps ahead of it (``u_bank3`` and ``u_bank7``).
+The bank clock pins are reached at 373.8 to 391.3 ps at SS and 236.2 to
+252.0 ps at FF, measured at the first cells inside the banks. This skew costs
 setup in capture and hold at the crossings into and out of the banks in flat
-timing (release-1: setup -49.7 ps in capture at SS, hold -7.9 ps at FF), and
-it is open. Every port but the banks' scan chains is
+timing (release-2: setup -8.1 ps in func and -8.2 ps in capture at SS, into
+``u_return``; hold is met, +3.3 ps at FF), and it is open. Every port but the banks' scan chains is
 registered at the top, so the chip meets this skew only at ``scan_in[35:4]``
 and ``scan_out[35:4]``, in shift at 10 ns.
 
 The top's Liberty views carry a minimum and a maximum clock tree path at
-``clk`` (236.6 and 608.2 ps at SS). The minimum is taken at the earliest bank
+``clk`` (259.1 and 598.1 ps at SS, rising). The minimum is taken at the earliest bank
 clock pin and leaves out the bank's own insertion. Both come from the top
 timed with the banks' Liberty views. The clock arrival check compares that
-timing with flat timing: on release-1 the two differ by 15.6 ps on the bank
-registers and 19.1 ps on the SRAMs at SS, against the 10 ps it allows, and the
+timing with flat timing: on release-2 the two differ by 16.1 ps on the bank
+registers and 19.6 ps on the SRAMs at SS, against the 10 ps it allows, and the
 difference has not been traced. The chip's tree should be balanced against the
 flat figures above.
 
@@ -263,7 +264,7 @@ Scan is full, with 36 chains: four at the top and four in each bank. Chain
 4 + 4b + c runs from ``scan_in[4+4b+c]`` through chain c of ``u_bank<b>`` to
 ``scan_out[4+4b+c]``. Each chain is stitched by the placement of its flops,
 so its order follows the layout, not the RTL. The map below is from the scan
-shift check on the routed netlists of the release run (release-1), which
+shift check on the routed netlists of the release run (release-2), which
 traces every chain in the database and shifts a random pattern through all
 36 of them.
 
@@ -417,19 +418,19 @@ the levels, because their drops add.
    * - Bank
      - 1.0%
      - its M5 supply pins
-     - 0.37% on VDD, 0.29% on VSS (release-1, bank-signoff-8)
+     - 0.37% on VDD, 0.29% on VSS (release-2, bank-signoff-14)
    * - Top
      - 1.5%
      - the M9 feed points
-     - 0.82% on VDD, 0.87% on VSS at the feed points (release-1,
-       slice-signoff-5)
+     - 0.82% on VDD, 0.74% on VSS at the feed points (release-2,
+       slice-signoff-9)
    * - Sum
      - 2.5%
      -
      -
 
-Both levels meet their shares. The top's worst drop, 5.2 mV on VDD and 5.5 mV
-on VSS, lies at a bank clock buffer near the east edge.
+Both levels meet their shares. The top's worst drop is 5.2 mV on VDD and 4.6 mV
+on VSS (release-2).
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
 with extracted parasitics, is 497.0 mW (release-1, slice-signoff-5), of which
@@ -495,8 +496,8 @@ Estimates
 These figures rest on the abstract, typical-only SRAM model and are
 estimates:
 
-- SRAM-pin setup slack in ``func`` at SS, -14.9 ps in the routed bank against
-  the 25 ps asked for (release-1, ``make sram-pins``)
+- SRAM-pin setup slack in ``func`` at SS, 35.6 ps in the routed bank against
+  the 25 ps asked for (release-2, ``make sram-pins``)
 - the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.0 mW, and every
   IR drop figure above, since each includes it
 - the SRAM timing at SS and FF, where the typical view serves both corners

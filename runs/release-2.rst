@@ -1,13 +1,15 @@
 Release 1.0 run (release-2)
 ===========================
 
-release-2 was ``make signoff RELEASE=1`` from a clean clone of commit 3829bda, with build/ inside the clone, on a
-new machine of 15 cores whose cache held nothing of the project: both levels from the RTL through routing and
-their ECO stages to GDS, the command twice on each level (``--record``, and the release bars with ``--release``),
-then the project's checks on the final databases. It was meant to replace release-1 (runs/release-1.rst) as
-release 1.0. It did not end: the bank's half ran to its sign-off, and the run was stopped during the top's
-detailed routing, because the top's routing, ECO stage and sign-off would have run past the time that the work
-session had left. Release 1.0 therefore stays release-1 (tag v1.0).
+release-2 is ``make signoff RELEASE=1`` from a clean clone of commit 3829bda, with build/ inside the clone, on a
+machine of 15 cores whose cache held nothing of the project: both levels from the RTL through routing and their
+ECO stages to GDS, the command twice on each level (``--record``, and the release bars with ``--release``), then
+the project's checks on the final databases. It ran in two work sessions. In the first, the bank's half ran to its
+sign-off and the run was stopped in the top's detailed routing, since the rest would have outlasted the session.
+In the second, on the same machine with the clone and its stage databases intact, the top's detailed routing was
+run again from its saved global-routed database by the flow's own command, and ``make signoff RELEASE=1`` was then
+started again in the clone and ran to its end. It replaces release-1 (runs/release-1.rst) as release 1.0 (tag
+v1.0). Commits after 3829bda up to the record change only the README, runs/ and doc/.
 
 What the run decided:
 
@@ -38,6 +40,44 @@ What happened in the run, in order (UTC):
   estimate at the end of its repair).
 - 12:58 to 14:02: the top's detailed routing on twelve threads, stopped in its first optimization pass (70% of
   it done, 6,878 violations left; the initial pass, 33 minutes long, ended with 17,394).
+
+Second session (UTC):
+
+- 14:59 to 16:55: the top's detailed routing on twelve threads, run by hand in the clone with the command that the
+  Makefile's rule for the top's routing gives the flow (``make -C $FLOW_HOME ... NUM_CORES=12 BANK_LEF=... finish``),
+  without the rule's first step, which clears the top's stages from the clock tree on and would have built the
+  clock tree and global route again (70 minutes). Its initial pass ended with 17,394 violations, the same count as
+  in the first session, and the fourth optimization pass with none, at 16:50; fill, final report and GDS followed.
+- 16:55: ``make signoff RELEASE=1`` started again in the clone. Its first phase rebuilt nothing, and the second
+  found the routed top up to date. 16:55 to 17:46 and 17:50: the bank's two sign-off runs again (bank-signoff-14,
+  recorded, and bank-release-3), side by side, with the figures of bank-signoff-13 to the last digit. 16:55 to
+  18:52: the top's ECO stage (its repairs 5 minutes, its detailed routing of 150 nets 90 minutes, to no violation),
+  then its report and GDS (to 18:50).
+- 18:52: the top's recorded run (slice-signoff-9) and release run (slice-release-3) side by side, six jobs each, and
+  the project's checks beside them; ``make -j2 views`` and ``make pictures`` ran in the same clone beside these from
+  18:56 (views 11 minutes); the pictures came out the same as the committed ones, byte for byte.
+
+State at 20:30, when this record was written: the top's two sign-off runs were still in their DRC, the last
+group, so their verdicts are not in this record; every other group of both had ended with the same results as
+slice-signoff-8 (electrical open on the 60 north-input slews at SS, clocks open on 65.4 ps of clock slew at TT at
+three sinks of clknet_leaf_54_clk_regs, slack passed, IR drop 0.82% VDD and 0.74% VSS, LVS passed). The project's
+checks on the final databases had ended:
+
+.. code-block:: text
+
+   floorplan and scan targets        pass
+   four-state reset                  pass on the RTL (304 cycles, 25 returns) and on the final netlists
+   MBIST on the final netlists       pass: mbist and mbist_fault, the top with the eight final banks, zero delay,
+                                     10,501 cycles as on the RTL
+   scan shift                        pass: bank 4 chains of 567 flops; top 36 chains, 567 to 1,084 flops, 22,479
+   SRAM-pin slack                    pass: 35.6 ps at g_macro[2] wd_in[43] (limit 25, an estimate)
+   flat timing, extracted            fail: setup -8.1 ps at SS in func and mbist, -8.2 ps in capture; hold
+                                     passes (+3.3 ps at FF)
+   clock arrivals                    fail: 6 of 214 figures (the bank registers 44.1 ps ahead of the top's mean
+                                     at SS; the two timings of the banks differ by 16.1 ps at SS)
+
+``make views`` wrote every view; the ring pin order passes (288 bits, 160.848 to 215.952 um on M6). Release 1.0
+stays release-1 (tag v1.0) until the top's verdicts of this run are read and recorded.
 
 Sign-off of the bank
 --------------------

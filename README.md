@@ -49,11 +49,13 @@ figure comes from these runs; the others are release-1's.
   SLVT share pass; flat timing (setup -8.1 ps at SS into `u_return`; hold passes, +3.3 ps at FF) and clock
   arrivals (6 of 214 figures, the bank registers 44.1 ps ahead of the top's mean at SS) fail.
 
-A second release run, release-2 (runs/release-2.rst), ran `make signoff RELEASE=1` from a clean clone of commit
-3829bda on a new machine to replace release-1. It rebuilt and signed off the bank as above, and was stopped
-during the top's detailed routing, since the top's stages ran far longer on that machine than before and would
-have outlasted the work session. The top's figures above are therefore those of the runs built stage by stage
-(slice-eco-6 and slice-signoff-8), and release 1.0 stays release-1.
+A second release run, release-2 (runs/release-2.rst), is `make signoff RELEASE=1` from a clean clone of commit
+3829bda, run over two work sessions: stopped in the top's detailed routing in the first, it was resumed in the
+second (the top's detailed routing run by hand from its saved global route with the flow's own command, then
+`make signoff RELEASE=1` again in the same clone). It rebuilt both levels to the last digit of the figures above
+(bank-eco-12, slice-eco-6) and ran every project check on them with the results above. When this README was
+written the top's two sign-off runs of release-2 (slice-signoff-9 and slice-release-3) were still in their DRC, so
+their verdicts are not recorded, and release 1.0 stays release-1.
 
 Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
 cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
