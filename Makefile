@@ -35,10 +35,10 @@ SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(SL
 # placed, so that the top's placement runs beside the bank's routing (make -j2). From the clock tree on it
 # reads the views of the routed bank, with its extracted parasitics and its GDS beside them.
 BANK_PLACED_VIEWS := $(BANK_WORK)/placed_views
-VIEW_FILES = l3d_bank.lef l3d_bank_slow.lib l3d_bank_typical.lib l3d_bank_fast.lib
-BANK_PLACED_VIEW_FILES = $(addprefix $(BANK_PLACED_VIEWS)/,$(VIEW_FILES))
-BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,$(VIEW_FILES))
-BANK_FINAL_VIEWS = $(addprefix $(BANK_FINAL)/,$(VIEW_FILES))
+BANK_VIEW_NAMES = l3d_bank.lef l3d_bank_slow.lib l3d_bank_typical.lib l3d_bank_fast.lib
+BANK_PLACED_VIEW_FILES = $(addprefix $(BANK_PLACED_VIEWS)/,$(BANK_VIEW_NAMES))
+BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,$(BANK_VIEW_NAMES))
+BANK_FINAL_VIEWS = $(addprefix $(BANK_FINAL)/,$(BANK_VIEW_NAMES))
 
 
 .PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views bank-placed-views \
@@ -275,8 +275,9 @@ slvt-share: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, then the project's own checks on
-# the routed databases. The bank's routing and the top's placement run side by side, the bank's
-# sign-off beside the top's clock tree and routing, and the project's checks beside the top's sign-off.
+# the routed databases. The bank's routing and the top's placement run side by side; the top's clock tree
+# and routing need only the routed bank's views, so the bank's ECO and sign-off run beside them, and the
+# project's checks beside the top's sign-off.
 # RELEASE=1 runs the command twice on each level, side by side: once with --record, which writes the
 # level's figures to runs/signoff.csv, and once with the release bars (--release) into a folder of its
 # own, build/signoff-release/NAME. The command takes the two flags only in separate runs.
@@ -319,7 +320,7 @@ checks: bank slice
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j2 bank slice-place
+	$(MAKE) -j2 $(BANK_VIEWS) slice-place
 	$(MAKE) -k -j$(SIGNOFF_PHASE_JOBS) signoff-bank slice || echo "signoff-bank or slice failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -j$(SIGNOFF_PHASE_JOBS) signoff-slice checks || echo "signoff-slice or checks failed" >> $(SIGNOFF_FAILED)
 	@if test -s $(SIGNOFF_FAILED); then cat $(SIGNOFF_FAILED); exit 1; fi
