@@ -11,8 +11,8 @@ that places, clocks, powers and tests it. What is seen at the ports is
 specified in the interface document (nukupuu-l3d interface), and the design
 itself in the specification (nukupuu-l3d specification).
 
-The figures below come from the release run (release-2: ``make signoff
-RELEASE=1`` from a clean checkout, resumed once after a stop), both levels routed in it, and the clock
+The figures below come from the release run (release-3: ``make signoff
+RELEASE=1`` from a clean checkout), both levels routed in it, and the clock
 figures from ``make views`` on those databases. The design is not
 signed off, and its open misses are listed in signoff/pending.
 
@@ -99,7 +99,7 @@ build/views/l3d_slice_ring_pins.tsv, one row per bit (bit, ``ring_in``
 height, ``ring_out`` height, layer, heights in um), and the script that
 writes it, scripts/ring_pin_order.py, fails when a bit breaks the rule. It is
 first run on tests/cases/ring_pins_offset.def, in which one bit is out of
-line, and must reject it. On the release run (release-2) all 288 bits pass,
+line, and must reject it. On the release run (release-3) all 288 bits pass,
 from 160.848 to 215.952 um on M6.
 
 Clock
@@ -123,7 +123,7 @@ top's netlist with the bank's netlist in all eight instances and the
 extracted parasitics of both, with no derate. The figures are the arrival of
 the rising edge at each register clock pin, in ps from ``clk``
 (build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, written
-by ``make views`` on the databases of the release run, release-2).
+by ``make views`` on the databases of the release run, release-3).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ top's mean (``u_bank0``) to 9.7 ps ahead of it (``u_bank3`` and ``u_bank7``).
 The bank clock pins are reached at 373.8 to 391.3 ps at SS and 236.2 to
 252.0 ps at FF, measured at the first cells inside the banks. This skew costs
 setup in capture and hold at the crossings into and out of the banks in flat
-timing (release-2: setup -8.1 ps in func and -8.2 ps in capture at SS, into
+timing (release-3: setup -8.1 ps in func and -8.2 ps in capture at SS, into
 ``u_return``; hold is met, +3.3 ps at FF), and it is open. Every port but the banks' scan chains is
 registered at the top, so the chip meets this skew only at ``scan_in[35:4]``
 and ``scan_out[35:4]``, in shift at 10 ns.
@@ -178,7 +178,7 @@ The top's Liberty views carry a minimum and a maximum clock tree path at
 ``clk`` (259.1 and 598.1 ps at SS, rising). The minimum is taken at the earliest bank
 clock pin and leaves out the bank's own insertion. Both come from the top
 timed with the banks' Liberty views. The clock arrival check compares that
-timing with flat timing: on release-2 the two differ by 16.1 ps on the bank
+timing with flat timing: on release-3 the two differ by 16.1 ps on the bank
 registers and 19.6 ps on the SRAMs at SS, against the 10 ps it allows, and the
 difference has not been traced. The chip's tree should be balanced against the
 flat figures above.
@@ -264,7 +264,7 @@ Scan is full, with 36 chains: four at the top and four in each bank. Chain
 4 + 4b + c runs from ``scan_in[4+4b+c]`` through chain c of ``u_bank<b>`` to
 ``scan_out[4+4b+c]``. Each chain is stitched by the placement of its flops,
 so its order follows the layout, not the RTL. The map below is from the scan
-shift check on the routed netlists of the release run (release-2), which
+shift check on the routed netlists of the release run (release-3), which
 traces every chain in the database and shifts a random pattern through all
 36 of them.
 
@@ -418,23 +418,23 @@ the levels, because their drops add.
    * - Bank
      - 1.0%
      - its M5 supply pins
-     - 0.37% on VDD, 0.29% on VSS (release-2, bank-signoff-14)
+     - 0.37% on VDD, 0.29% on VSS (release-3, bank-signoff-15)
    * - Top
      - 1.5%
      - the M9 feed points
-     - 0.82% on VDD, 0.74% on VSS at the feed points (release-2,
-       slice-signoff-9)
+     - 0.82% on VDD, 0.74% on VSS at the feed points (release-3,
+       slice-signoff-10)
    * - Sum
      - 2.5%
      -
      -
 
 Both levels meet their shares. The top's worst drop is 5.2 mV on VDD and 4.6 mV
-on VSS (release-2).
+on VSS (release-3).
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
-with extracted parasitics, is 497.0 mW (release-1, slice-signoff-5), of which
-each bank counts 59.04 mW (bank-signoff-8). Each bank's figure holds 31.5 mW for its
+with extracted parasitics, is 497.2 mW (release-3, slice-signoff-10), of which
+each bank counts 59.04 mW (bank-signoff-15). Each bank's figure holds 31.5 mW for its
 nine SRAMs at 3.5 mW each, so 252 mW of the slice's power is the SRAMs' share.
 
 Views
@@ -497,8 +497,8 @@ These figures rest on the abstract, typical-only SRAM model and are
 estimates:
 
 - SRAM-pin setup slack in ``func`` at SS, 35.6 ps in the routed bank against
-  the 25 ps asked for (release-2, ``make sram-pins``)
-- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.0 mW, and every
+  the 25 ps asked for (release-3, ``make sram-pins``)
+- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.2 mW, and every
   IR drop figure above, since each includes it
 - the SRAM timing at SS and FF, where the typical view serves both corners
   with a 10% derate (clock to output 218 ps, timed as 240 ps), and with it

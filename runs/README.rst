@@ -397,6 +397,17 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - incremental, not reported
      - the same router violation (wdata[4])
      - 15,513
+   * - bank-eco-14
+     - l3d_bank
+     - both ECO rounds again from release-3's routed bank, each blocking for its round the wire on the layer
+       above that ends in a marker's via beside an SRAM; not kept
+     - not read
+     - not read
+     - not read
+     - incremental, not reported
+     - the wdata[4] marker gone; net2747 made the same kind at (58.62, 52.00) um: 2 markers after the first
+       round, 1 after the second
+     - 15,513
    * - slice-route-6
      - l3d_slice
      - routed top with the north channels closed to M2-M6 in global route, no HB repeaters, scan_out buffers;
@@ -440,6 +451,27 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0
      - 0 router violations, LVS passed
      - 176,181
+   * - release-3 (bank)
+     - l3d_bank
+     - GDS from a clean clone of d3d7f00 by ``make signoff RELEASE=1`` in one session; bank-signoff-15 (recorded,
+       OPEN: routing) and bank-release-4 (FAIL: routing); the same figures as bank-eco-12 to the last digit
+     - +33.9 (extracted, func); +11.4 (capture)
+     - 0
+     - +5.9 (FF), +27.3 (SS)
+     - incremental, not reported
+     - 1 router violation, LVS clean
+     - 15,513
+   * - release-3 (top)
+     - l3d_slice
+     - the same run: slice-signoff-10 (recorded, OPEN: clocks, electrical, levels) and slice-release-4 (FAIL: the
+       same); the same figures as slice-eco-6. Flat setup -8.1 ps, hold +3.3 ps; clock arrivals 6 of 214 misses;
+       MBIST, reset, scan shift, SRAM-pin slack, SLVT pass. Release 1.0
+     - +13.0 (extracted, func)
+     - 0
+     - +11.6 (FF), +20.2 (SS)
+     - 0 in its own global route
+     - 0 router violations, LVS passed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -457,7 +489,8 @@ checks, flat timing and clock arrivals), slice-clock-2.rst (wide clock leaves), 
 bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), slice-route-5.rst (the top against it, to
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
-routed bank, bank-eco-1 to 13, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
+routed bank, bank-eco-1 to 14, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
 slice-eco-2 to 6, slice-eco-6 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7),
 release-2.rst (a second ``make signoff RELEASE=1`` from a clean clone, over two sessions: both levels, the bank's
-sign-off, the project's checks and views; the top's verdicts not yet recorded).
+sign-off, the project's checks and views; the top's verdicts never read), release-3.rst (``make signoff
+RELEASE=1`` from a clean clone in one session: both levels, the four sign-off runs, the project's checks; release 1.0).

@@ -136,3 +136,15 @@ for a shape that wide. The router reports it and kept it through ten passes in e
   each net that a marker names beside an SRAM gets a new global route, its driver leaving the net and rejoining it
   inside the incremental global route. The router ended with the same marker at the same place, so the change was
   not kept and bank-eco-12 stays the product. The marker stays in signoff/pending after these three attempts.
+- bank-eco-14 was a fourth attempt, both rounds run again from release-3's routed bank (runs/release-3.rst) in a
+  clone of its own. In each round, for each marker between an SRAM and a net where one of the net's vias from the
+  marker's layer up lands in the marker's box, the net's wire on the layer above that ends in the via was covered
+  by an obstruction for that round (dbObstruction, destroyed again before fill). On the base route's four markers
+  it blocked four such wires; the first round ended with two markers, both of net2747 at ``g_macro[6]`` (M4
+  spacing and end of line at (58.62, 51.95) um), the ``wdata[4]`` marker gone. The second round blocked
+  net2747's M5 wire (x = 58.668 um) and ended with one marker: net2747 dropped to M4 from the next M5 track
+  (x = 58.716 um), 0.069 um from the SRAM's obstruction, the same kind as before on another net. A strip from
+  the SRAM's side past the second track could not be blocked, since read-data nets of the same SRAM lie in it
+  (``rdata[10]``, ``rdata[33]``, net2554). The step was not kept; its slack figures were not read. The cause is
+  the router's choice of the two M5 tracks next to the SRAM's side for a drop to M4, and four attempts have not
+  moved it off them.

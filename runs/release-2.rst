@@ -8,8 +8,9 @@ the project's checks on the final databases. It ran in two work sessions. In the
 sign-off and the run was stopped in the top's detailed routing, since the rest would have outlasted the session.
 In the second, on the same machine with the clone and its stage databases intact, the top's detailed routing was
 run again from its saved global-routed database by the flow's own command, and ``make signoff RELEASE=1`` was then
-started again in the clone and ran to its end. It replaces release-1 (runs/release-1.rst) as release 1.0 (tag
-v1.0). Commits after 3829bda up to the record change only the README, runs/ and doc/.
+started again in the clone and ran to its end. It was to replace release-1 (runs/release-1.rst) as release 1.0, but the machine was replaced before the top's
+verdicts were read; release-3 (runs/release-3.rst), a third run from a clean clone, built the same databases and
+is release 1.0.
 
 What the run decided:
 

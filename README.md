@@ -24,86 +24,61 @@ runs/l3d_bank_placed.png (bank-route-5) and runs/l3d_slice_placed.png (slice-rou
 
 The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze).
 
-Since release 1.0 the routed bank goes through an ECO stage in two rounds (flow/eco.tcl, runs/bank-eco.rst), whose
-product is bank-eco-12, and the top was routed again (slice-route-6, runs/slice-route-6.rst) with its north wires
-kept on M7, no delay cells as long-wire repeaters and buffered `scan_out` ports, then taken through its own ECO
-stage (slice-eco-6, runs/slice-eco.rst), which takes a delay cell out of each ring input that missed setup. Where
-a row of the table below names bank-eco-12, bank-signoff-12, slice-route-6, slice-eco-6 or slice-signoff-8, the
-figure comes from these runs; the others are release-1's.
+Release 1.0 is the run release-3 (runs/release-3.rst): `make signoff RELEASE=1` from a clean clone of commit
+d3d7f00, in one work session, which built both levels from the RTL through routing and their ECO stages to GDS, ran
+the command twice on each level and then the project's checks (tag v1.0 on the commit that records it). The routed
+bank goes through an ECO stage in two rounds (flow/eco.tcl, runs/bank-eco.rst), whose product is bank-eco-12, and
+the top, routed with its north wires on M7 (runs/slice-route-6.rst), through its own ECO stage (slice-eco-6,
+runs/slice-eco.rst), which takes a delay cell out of each ring input that missed setup. release-3 rebuilt both to
+the last digit of those runs' figures, so the table below names the runs in which each figure was first measured
+together with release-3's. Its verdicts:
 
-- `l3d_bank` (bank-eco-12): SIGNOFF OPEN in the recorded run bank-signoff-12, 27 checks passed. Setup +33.9 ps in
-  func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss, LVS clean. Open: routing, one router
-  violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction, 0.069 um where 0.072 um is
-  asked), which three attempts left in place. The bank rebuilt from a clean clone of commit 3829bda in release-2
-  (runs/release-2.rst) gave the same figures to the last digit: SIGNOFF OPEN in its recorded run bank-signoff-13
-  (26 passed, the record item not applicable since it writes the figures) and SIGNOFF FAIL under the release bars
-  in bank-release-2 (27 passed, routing failed).
-- `l3d_slice` (slice-eco-6 against bank-eco-12): SIGNOFF OPEN in the recorded run slice-signoff-8, 26 checks
-  passed, among them slack (setup +13.0 ps at SS, hold +11.6 ps at FF), LVS, DRC, routing and IR drop. Open:
-  electrical (60 slew misses at SS, all at the spine end of a north input's 146 um M7 wire, which no repeater can
-  break since no rows lie over the north banks), clocks (clock slew 65.4 ps at TT on three sinks of one leaf,
-  against 60) and levels (the bank is OPEN).
+- `l3d_bank`: SIGNOFF OPEN in the recorded run bank-signoff-15, 26 checks passed (the record item not applicable,
+  since the run writes the figures); SIGNOFF FAIL under the release bars in bank-release-4, 27 passed. Setup
+  +33.9 ps in func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss, LVS clean. Open: routing, one
+  router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction, 0.069 um where 0.072 um
+  is asked), which four attempts left in place (the fourth, bank-eco-14, moved it to another net).
+- `l3d_slice`: SIGNOFF OPEN in the recorded run slice-signoff-10, 25 checks passed; SIGNOFF FAIL under the release
+  bars in slice-release-4, 26 passed. Slack (setup +13.0 ps at SS, hold +11.6 ps at FF), LVS, DRC, routing, IR
+  drop and the record item pass. Open: electrical (60 slew misses at SS, all at the spine end of a north input's
+  146 um M7 wire, which no repeater can break since no rows lie over the north banks), clocks (clock slew 65.4 ps
+  at TT on three sinks of one leaf, against 60) and levels (the bank is OPEN).
+- The project's checks on the release databases: floorplan and scan, the four-state reset and MBIST (10,501
+  cycles) on the RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps against 25 ps, an
+  estimate) and SLVT share pass; flat timing (setup -8.1 ps at SS into `u_return`; hold passes, +3.3 ps at FF) and
+  clock arrivals (6 of 214 figures, the bank registers 44.1 ps ahead of the top's mean at SS) fail.
 
-- The project's checks on this pair: floorplan and scan, the four-state reset and MBIST (10,501 cycles) on the
-  RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps against 25 ps, an estimate) and
-  SLVT share pass; flat timing (setup -8.1 ps at SS into `u_return`; hold passes, +3.3 ps at FF) and clock
-  arrivals (6 of 214 figures, the bank registers 44.1 ps ahead of the top's mean at SS) fail.
-
-A second release run, release-2 (runs/release-2.rst), is `make signoff RELEASE=1` from a clean clone of commit
-3829bda, run over two work sessions: stopped in the top's detailed routing in the first, it was resumed in the
-second (the top's detailed routing run by hand from its saved global route with the flow's own command, then
-`make signoff RELEASE=1` again in the same clone). It rebuilt both levels to the last digit of the figures above
-(bank-eco-12, slice-eco-6) and ran every project check on them with the results above. When this README was
-written the top's two sign-off runs of release-2 (slice-signoff-9 and slice-release-3) were still in their DRC, so
-their verdicts are not recorded, and release 1.0 stays release-1.
-
-Release 1.0 is the run release-1 (runs/release-1.rst): `make signoff RELEASE=1` from a clean clone of commit
-cc5d60e, whose RTL, flows and constraints are those of that release (tag v1.0). Its verdicts:
-
-- `l3d_bank`: SIGNOFF OPEN in the recorded run (bank-signoff-8), 23 checks passed; SIGNOFF FAIL under the release
-  bars (bank-release-1). Open: routing (5 router violations at SRAM pins between the macro rows, 211 overflow in
-  global route), LVS (one short of an SRAM write enable to VDD), slack (setup -14.9 ps at SS on two SRAM write-data
-  pins behind the encoder, an estimate on the typical-only SRAM view; hold +1.3 ps) and electrical (77 slew misses
-  at SS on one leaf of the scan enable's tree, and the `scan_out` ports without a buffer).
-- `l3d_slice`: SIGNOFF OPEN in the recorded run (slice-signoff-5), 25 checks passed; SIGNOFF FAIL under the
-  release bars (slice-release-2). Open: slack (setup -62.0 ps at SS on 81 endpoints, hold -2.6 ps at FF on 2),
-  electrical (104 slew misses at SS, the `scan_out` ports without a buffer) and levels (the bank is not PASS). IR drop (0.82% VDD,
-  0.87% VSS against 1.5%), clocks (57.6 ps of clock slew, 31.8 ps of port skew), routing (no violation), LVS, DRC
-  and the other groups pass. The first pair of top runs failed IR drop and clocks only on pending rows that had
-  nothing left under them; with the rows brought up to date, the pair was run again on the same databases
-  (runs/release-1.rst).
-- The project's checks on the release databases: floorplan and scan, four-state reset, MBIST on the routed netlists
-  (10,501 cycles), SLVT share and scan shift pass (the scan shift after a fix to its own trace, run by hand on the
-  same databases); SRAM-pin slack (-14.9 ps against 25 ps, an estimate), flat timing (setup -49.7 ps in capture at
-  SS, hold -7.9 ps at FF) and clock arrivals (8 of 214 figures, the bank registers 80 ps ahead of the top's at
-  SS) fail.
+Two earlier release runs are recorded: release-1 (runs/release-1.rst, commit cc5d60e, tag v1.0 until release-3),
+which came before both ECO stages and the top's second routing (setup -62.0 ps at the top, five router violations
+and an LVS short in the bank), and release-2 (runs/release-2.rst, commit 3829bda), which built the same databases
+as release-3 over two work sessions but whose top verdicts were never read.
 
 signoff/pending lists each known miss with its figure. runs/README.rst lists every run; figures that rest on the
 typical-only SRAM timing view or the abstract SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-8 |
-| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-8 |
+| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-8 and 10 |
+| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-8 and 10 |
 | MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (slice-eco-6 with eight bank-eco-12 netlists, zero delay) |
 | MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (slice-eco-6, bank-eco-12) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12 and 13, slice-signoff-8 |
-| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12 and 13, slice-signoff-8 |
-| Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 and 13 (bank-eco-12) |
-| Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 and 13 (bank-eco-12) |
-| Top setup slack at SS | not negative | +13.0 ps, none missed; flat -8.1 ps in func and mbist, -8.2 ps in capture (into `u_return`) | slice-signoff-8, `make flat-timing` (slice-eco-6, bank-eco-12) |
-| Top hold slack at FF | not negative | +11.6 ps, none missed (+20.2 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-8, `make flat-timing` (slice-eco-6, bank-eco-12) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-12 to 15, slice-signoff-8 and 10 |
+| Bench coverage of lines and branches | 90% | bank 100% of 95 lines and 36 branches; slice 100% of 724 lines and 257 branches (one exclusion of 2 points) | bank-signoff-12 to 15, slice-signoff-8 and 10 |
+| Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 to 15 (bank-eco-12) |
+| Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 to 15 (bank-eco-12) |
+| Top setup slack at SS | not negative | +13.0 ps, none missed; flat -8.1 ps in func and mbist, -8.2 ps in capture (into `u_return`) | slice-signoff-8 and 10, `make flat-timing` (slice-eco-6, bank-eco-12; release-3) |
+| Top hold slack at FF | not negative | +11.6 ps, none missed (+20.2 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-8 and 10, `make flat-timing` (slice-eco-6, bank-eco-12; release-3) |
 | SRAM-pin setup slack in func at SS | at least 25 ps | 35.6 ps at `g_macro[2]` `wd_in[43]` in the bank alone, 40.7 ps in the top; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12, slice-eco-6) |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist | `make scan-netlist` (bank-eco-12) |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (slice-eco-6, bank-eco-12) |
 | SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 21.5% (9,099 of 42,229) | `make slvt-share` (bank-eco-12, slice-eco-6) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
-| Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 and 13 (bank-eco-12) |
-| Top routing | no overflow | no overflow (slice-route-6), no router violation after five passes and after the ECO's four, LVS clean | slice-route-6, slice-eco-6, slice-signoff-8 |
-| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-8 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12 and 13, slice-signoff-8 |
-| Top clocks | 60 ps clock slew, 50 ps port skew | 65.4 ps at TT on three sinks of one leaf (missed); port skew 31.6 ps | slice-signoff-8 |
-| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12 and 13, slice-signoff-8 |
+| Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 to 15 (bank-eco-12) |
+| Top routing | no overflow | no overflow (slice-route-6), no router violation after five passes and after the ECO's four, LVS clean | slice-route-6, slice-eco-6, slice-signoff-8 and 10 |
+| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-8 and 10 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12 to 15, slice-signoff-8 and 10 |
+| Top clocks | 60 ps clock slew, 50 ps port skew | 65.4 ps at TT on three sinks of one leaf (missed); port skew 31.6 ps | slice-signoff-8 and 10 |
+| Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12 to 15, slice-signoff-8 and 10 |
 | Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12 |
 | Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,229 routed without taps, fill and decap | slice-eco-6 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
