@@ -14,7 +14,7 @@ SLICE_WORK := $(BUILD)/l3d_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
 # The routed bank goes through the ECO stage (flow/eco.tcl) in flow variants of its own, whose last 6_final
 # files are its product. The top's ECO runs the same way, and its 6_final files are the top's product
-# (slice-eco-6, runs/slice-eco.rst).
+# (slice-eco-7, runs/slice-eco.rst).
 BANK_FINAL := $(BANK_WORK)/results/asap7/l3d_bank/eco
 BANK_ECO1 := $(BANK_WORK)/results/asap7/l3d_bank/eco1
 SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
@@ -200,6 +200,7 @@ $(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BAN
 	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
 	$(call eco_inputs,$(SLICE_ECO),$(SLICE_RESULTS))
 	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl L3D_ECO_HOLD_KEEP=20 \
+	L3D_ECO_CLOCK_SINK_UM=25 \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
 	L3D_ECO_SETUP_MARGIN=0 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -137,7 +137,8 @@ if {[env_var_exists_and_non_empty L3D_ECO_LEVEL_TCL]} {
 # ESTIMATES OF CHANGED NETS
 # Every net is estimated from its placement and the extraction is read again over that, so that the
 # nets changed above, and those that the repairs change, are estimated from their placement and not as
-# a wire load (EST-0027). The nets changed above then get their estimate back.
+# a wire load (EST-0027). The nets changed above then get their estimate back, clock nets among them
+# (a level's hook may move a register to another leaf).
 estimate_parasitics -placement
 read_extraction
 proc placed_as_before {inst} {
@@ -148,7 +149,7 @@ proc placed_as_before {inst} {
 set estimated 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]

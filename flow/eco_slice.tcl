@@ -106,3 +106,80 @@ foreach bterm [$block getBTerms] {
     [$bterm getName] $name [lindex [dict get $before_cells $name] 0] $setup $hold $cell_delay]
 }
 eco_log "delay cells in input chains that miss setup: $removed taken out, $resized made smaller, $kept_for_hold kept for hold"
+
+# FAR CLOCK SINKS
+# A register far from its leaf buffer sees the slew of the whole leaf wire: three u_steer registers of
+# clknet_leaf_54_clk_regs, 30 um and more from its buffer, read 60 to 66 ps of clock slew at TT in the
+# routed top's extraction, against a 60 ps limit and 34 ps or less at every other register (slice-eco-6).
+# A register more than L3D_ECO_CLOCK_SINK_UM (x plus y) from its leaf buffer moves to the nearest leaf
+# of the register tree that hangs on the same parent net, and so on the same gating and the same depth
+# of the tree, if that leaf's buffer is at least 10 um nearer and it drives fewer sinks than the
+# largest leaf. The hold and setup repairs below then see the register's new clock arrival.
+if {[env_var_exists_and_non_empty L3D_ECO_CLOCK_SINK_UM]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far [expr {$::env(L3D_ECO_CLOCK_SINK_UM) * $dbu}]
+  set nearer [expr {10 * $dbu}]
+  # Each leaf of the register tree: its buffer's place, its parent net and its sink count.
+  set leaves {}
+  set largest 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_regs* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "ECO: leaf net [$net getName] has no driver"
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      error "ECO: leaf buffer [[$driver getInst] getName] has no input net"
+    }
+    lassign [$driver getAvgXY] found x y
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    dict set leaves [$net getName] [list $net [$parent getName] $x $y $sinks]
+    set largest [expr {max($largest, $sinks)}]
+  }
+  if {[dict size $leaves] == 0} {
+    error "ECO: no leaf nets of the register tree (clknet_leaf_*_clk_regs)"
+  }
+  set moved 0
+  foreach name [dict keys $leaves] {
+    lassign [dict get $leaves $name] net parent x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance <= $far} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {$distance - $nearer}]
+      dict for {other fields} $leaves {
+        lassign $fields other_net other_parent other_x other_y other_sinks
+        if {$other eq $name || $other_parent ne $parent || $other_sinks >= $largest} {
+          continue
+        }
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other_distance <= $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set sink_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set target [lindex [dict get $leaves $best] 0]
+      $iterm disconnect
+      $iterm connect $target
+      dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+      dict set leaves $name [lreplace [dict get $leaves $name] 4 4 [expr {[lindex [dict get $leaves $name] 4] - 1}]]
+      incr moved
+      puts [format "%s: from %s (%.1f um) to %s (%.1f um)" $sink_name $name \
+        [expr {double($distance) / $dbu}] $best [expr {double($best_distance) / $dbu}]]
+    }
+  }
+  eco_log "clock sinks more than $::env(L3D_ECO_CLOCK_SINK_UM) um from their leaf buffer: $moved moved to a nearer leaf"
+}

@@ -472,6 +472,18 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0 in its own global route
      - 0 router violations, LVS passed
      - 176,181
+   * - slice-eco-7
+     - l3d_slice
+     - the top's ECO stage with the far-clock-sink step, from release-3's routed top; its sign-off run (not
+       recorded, SIGNOFF FAIL): every clock item passes (41.0 ps of clock slew), failed only on the stale clocks
+       pending row and on power read without the bank's report; electrical and levels open. Flat setup -7.6 ps
+       (-8.3 in capture), hold +3.3 ps; clock arrivals 6 of 214 misses. The top's product
+     - +13.4 (extracted, func)
+     - 0
+     - +12.6 (FF), +20.0 (SS)
+     - incremental, not reported
+     - 0 router violations, LVS passed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -490,7 +502,7 @@ bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), 
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
 routed bank, bank-eco-1 to 14, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
-slice-eco-2 to 6, slice-eco-6 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7),
+slice-eco-2 to 7, slice-eco-7 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7),
 release-2.rst (a second ``make signoff RELEASE=1`` from a clean clone, over two sessions: both levels, the bank's
 sign-off, the project's checks and views; the top's verdicts never read), release-3.rst (``make signoff
 RELEASE=1`` from a clean clone in one session: both levels, the four sign-off runs, the project's checks; release 1.0).

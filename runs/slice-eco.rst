@@ -86,3 +86,47 @@ chains, 22,479 flops), SRAM-pin slack (35.6 ps, 40.7 ps in the top) and SLVT sha
 of 42,229) pass. Flat timing: setup -8.1 ps at SS in func and mbist and -8.2 ps in capture (``u_bank`` into
 ``u_return/ret_data[5]``), -29.1 ps before the ECO; hold passes in every session (+3.3 ps at FF). Clock arrivals:
 6 of 214 figures miss (the bank registers 44.1 ps ahead of the top's mean at SS).
+
+slice-eco-7: far clock sinks
+----------------------------
+
+The one clock miss of slice-signoff-8 and of release-3 is 65.4 ps of clock slew at TT, against 60 ps, at three
+``u_steer`` registers of ``clknet_leaf_54_clk_regs``, 26.7 to 46.8 um (x plus y) from their leaf buffer; every other
+register reads 34 ps or less. The top's level hook (flow/eco_slice.tcl) now has a step for it: a register more
+than 25 um (``L3D_ECO_CLOCK_SINK_UM``) from its leaf buffer moves to the nearest leaf of the register tree under
+the same parent net, so on the same gating and at the same depth of the tree, when that leaf's buffer is at least
+10 um nearer and it drives fewer sinks than the largest leaf. Changed clock nets now get placement estimates like
+changed signal nets (flow/eco.tcl), so that the repairs see the moved registers' new arrivals. The step was first
+run alone on the top's clock-tree database of release-3 (19 registers chosen), then as part of the ECO stage.
+
+slice-eco-7 is the top's ECO stage with that step, run by the Makefile's commands in a clone of its own, from
+release-3's routed top and final bank (the same inputs as slice-eco-6), on twelve threads:
+
+- 19 registers moved, the three of ``clknet_leaf_54_clk_regs`` among them (to leaves 51, 52 and 60, 8.7 to 14.9
+  um away), and the rest in ``u_steer``, ``u_maint/u_scrub``, ``u_maint/u_history``, ``u_maint/u_list`` and one
+  ``u_sequence``.
+- The moves left hold at -7.1 ps on 2 endpoints by the stage's estimate; hold repair put 3 buffers in, and the
+  stage ended with setup +13.2 ps and hold +12.3 ps. 175 nets were routed again (150 in slice-eco-6), with no
+  violation after the fourth pass (1,168, 56, 34, 2, 0). The stage took 44 minutes beside other runs.
+
+Its sign-off run (``signoff run signoff/l3d_slice.toml``, not recorded, in the clone; the bank's report copied there
+from release-3's bank-signoff-15 for the power, IR and levels groups, which were run again with it):
+
+.. code-block:: text
+
+   group        slice-eco-6 (slice-signoff-10)         slice-eco-7
+   clocks       open: 65.4 ps clock slew at TT         passes: 41.0 ps worst clock slew; port skew 31.5 ps
+   slack        setup +13.0 ps SS, hold +11.6 ps FF    setup +13.4 ps SS, hold +12.6 ps FF, +20.0 ps SS
+   electrical   open: the 60 north-input slews         the same 60, worst 0.402 ns
+   routing, LVS, DRC (358 of 1,786 windows)  pass      pass
+   power, IR    497.2 mW; 0.82% VDD (5.17 mV)         497.2 mW; 0.82% VDD (5.17 mV)
+   cells        42,229                                 42,232
+
+The full run gave SIGNOFF FAIL: the clocks group failed only because the pending row for it had nothing under it
+(the row is removed), and the record item on a power of 24.9 mW, since the clone held no bank sign-off report and
+the top's power then leaves the banks out. With release-3's bank report in place, power, IR drop, levels and record
+were run again (``--only``): power 497.2 mW, IR drop 0.82%, record passes, levels open on the bank. The project's checks run on it by hand with the Makefile's commands: flat timing setup -7.6 ps at SS in
+func and mbist and -8.3 ps in capture (slice-eco-6: -8.1 and -8.2 ps), hold +3.3 ps at FF; clock arrivals the
+same 6 of 214 misses (offset of the bank registers -44.2 ps at SS); SLVT share 21.5% (9,099 of 42,232). Scan
+shift, MBIST and the four-state reset on its netlist were not run; the step changes only which leaf clocks a
+register. The top's product is now this stage (``make slice``); no release run has built it yet.

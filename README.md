@@ -48,6 +48,13 @@ together with release-3's. Its verdicts:
   estimate) and SLVT share pass; flat timing (setup -8.1 ps at SS into `u_return`; hold passes, +3.3 ps at FF) and
   clock arrivals (6 of 214 figures, the bank registers 44.1 ps ahead of the top's mean at SS) fail.
 
+Since release 1.0, the top's ECO stage moves each register that lies more than 25 um from its clock leaf buffer to
+a nearer leaf under the same parent net (runs/slice-eco.rst, slice-eco-7). Run from release-3's routed top, it
+closed the top's clock item: the worst clock slew at TT is 41.0 ps against 60 (65.4 ps before), with setup
++13.4 ps and hold +12.6 ps, and its sign-off run (not recorded) leaves electrical and levels open as before. Flat
+timing (-7.6 ps setup in func, -8.3 ps in capture) and clock arrivals (6 of 214) still fail. slice-eco-7 is the
+top that `make signoff` now builds, but no release run has built it yet.
+
 Two earlier release runs are recorded: release-1 (runs/release-1.rst, commit cc5d60e, tag v1.0 until release-3),
 which came before both ECO stages and the top's second routing (setup -62.0 ps at the top, five router violations
 and an LVS short in the bank), and release-2 (runs/release-2.rst, commit 3829bda), which built the same databases
@@ -77,7 +84,7 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Top routing | no overflow | no overflow (slice-route-6), no router violation after five passes and after the ECO's four, LVS clean | slice-route-6, slice-eco-6, slice-signoff-8 and 10 |
 | Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-8 and 10 |
 | Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.82% VDD, 0.74% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-12 to 15, slice-signoff-8 and 10 |
-| Top clocks | 60 ps clock slew, 50 ps port skew | 65.4 ps at TT on three sinks of one leaf (missed); port skew 31.6 ps | slice-signoff-8 and 10 |
+| Top clocks | 60 ps clock slew, 50 ps port skew | release-3: 65.4 ps at TT on three sinks of one leaf (missed), port skew 31.6 ps; slice-eco-7: 41.0 ps (met), port skew 31.5 ps | slice-signoff-8 and 10; slice-eco-7's sign-off run |
 | Power | none set | bank 59.04 mW; top 497.2 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-12 to 15, slice-signoff-8 and 10 |
 | Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12 |
 | Cells at the top | about 16,000 (estimate) | 26,865 at synthesis, 42,229 routed without taps, fill and decap | slice-eco-6 |
