@@ -797,7 +797,12 @@ bank's clock pin must lead them by the bank's own insertion delay.
   holds no limit on a leaf's extent, so a leaf net whose sinks span more than
   80 um (x plus y) is cut at its widest gap, each part with a buffer of its
   own at its centre (one leaf of slice-route-4 spanned 171 um and gave 98 ps
-  of clock slew at TT). A chain of
+  of clock slew at TT). On the routed top, the ECO stage moves each register
+  more than 25 um (x plus y) from its leaf buffer to a leaf under the same
+  parent net whose buffer is at least 10 um nearer, if that leaf drives fewer
+  sinks than the largest (three registers 27 to 47 um from their buffer read
+  65 ps of clock slew at TT in slice-eco-6; after the move the worst clock slew
+  at TT was 41 ps, in slice-eco-7). A chain of
   BUFx12f stages at its root delays it until the mean register arrival is the
   latest bank pin plus the bank's mean insertion delay at SS.
 - The bank's views carry that mean insertion, measured on the routed bank with
