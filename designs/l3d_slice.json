@@ -61,6 +61,7 @@
       "+test=races",
       "+test=config",
       "+test=reset",
+      "+test=list_full",
       "+test=races +seed=2",
       "+test=history +seed=2"
     ]

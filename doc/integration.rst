@@ -383,7 +383,8 @@ Register map).
    MBIST_MACRO[m] (0x040 + m) its fail flag in bit 8 and its first failing
    address in bits 7:0. Macro k of bank b is m = 9b + k, the SRAM
    ``u_bank<b>/g_macro[k].u_sram``. MBIST_CYCLES (0x011) reads the length of
-   the last test.
+   the last test. While a test runs it counts up from the start. ``fail`` and
+   the per-macro results rise with the first failing compare, before done.
 4. The results stay until the next start or reset.
 
 While the test runs, READ and EVICT are answered REJECTED, FILLs are dropped

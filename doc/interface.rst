@@ -295,24 +295,32 @@ first.
   before raising ``dis_valid``.
 - The handshake adds the line to the list in the cycle after the handshake
   cycle, in the lowest slot that was free in the handshake cycle. If a
-  CFG_WRITE takes that slot first, the line goes to the lowest free slot one
-  cycle later.
+  CFG_WRITE whose ``req_q`` cycle is the handshake cycle or the next one takes
+  that slot, the line goes to the lowest free slot one cycle later, and each
+  further CFG_WRITE that takes the slot it waits for delays it by another
+  cycle.
+- A CFG_READ of DLIST on the port in the handshake cycle does not see the
+  line, and one in the next cycle does, unless a CFG_WRITE delayed it as
+  above.
 - The handshake frees the line's history entry and ends every scrub or repair
   of the line.
 - After a handshake ``dis_valid`` stays low for at least three cycles.
 - After the handshake the tag pipeline migrates the line by reading it, and the
   slice keeps serving reads of it.
-- A full list raises no request and sets ``list_full``. Lines at the threshold
-  wait until a CFG_WRITE frees a slot.
+- A line at the threshold that finds the list full is not requested and sets
+  ``list_full``. Lines at the threshold wait until a CFG_WRITE frees a slot.
 
 A CFG_WRITE to the list can meet a request that is already shown. The
 outcomes are:
 
 - If a CFG_WRITE whose ``req_q`` cycle is no later than the cycle after the
-  handshake cycle has listed the shown line, the handshake adds nothing.
+  handshake cycle has listed the shown line, the handshake adds nothing, also
+  when a later CFG_WRITE has unlisted it again.
 - If the list is full when the line is to be placed, the handshake adds
   nothing and sets ``list_full``.
-- In both cases the handshake still frees the history entry and ends every
+- A handshake whose line is already listed adds nothing and leaves
+  ``list_full`` alone, also with the list full.
+- In every case the handshake still frees the history entry and ends every
   scrub or repair of the line. A CFG_WRITE that lists the shown line leaves
   its history entry in place until the handshake.
 
@@ -385,7 +393,9 @@ bit and WC that any write clears the register.
      - RW
      - [0] scrub_enable (0), [11:8] threshold (2, 0 never requests disable),
        [31:16] scrub_interval (0). Scrub reads are at least scrub_interval + 1
-       cycles apart, and at least 4.
+       cycles apart, and at least 4. With no other traffic they are exactly
+       max(scrub_interval + 1, 4) cycles apart. A new threshold acts at an
+       entry's next counted error, and a requesting entry keeps requesting.
    * - 0x002
      - INJECT
      - RW
@@ -432,7 +442,8 @@ bit and WC that any write clears the register.
    * - 0x011
      - MBIST_CYCLES
      - RO
-     - cycles from start to done of the last test
+     - cycles from start to done of the last test. While a test runs it
+       counts up from the start.
    * - 0x012
      - MBIST_FAIL_LO
      - RO
@@ -455,16 +466,23 @@ bit and WC that any write clears the register.
      - DLIST[i]
      - RW
      - i = 0 to 31, [31] valid, [10:0] line. A write with [31] set lists the
-       line (see Configuration and Disable channel).
+       line (see Configuration and Disable channel). A CFG_WRITE writes its
+       slot even when the line is listed in another slot. It replaces the
+       slot's line, also one that a handshake placed after the slot was read
+       as free.
 
 Every counter is 32 bits and saturates. Every register takes its reset value
-at reset.
+at reset. A free DLIST slot or HISTORY entry shows its last contents, and only
+bit 31 tells whether it is valid. When a clear and an event fall in the same
+cycle, the clear wins for the counters and FIRST_UNCORR, and the event wins
+for the STATUS bits.
 
 The INJECT enables arm the next FILL that is written to a bank, FILLs to listed
 lines included, and clear when it takes them. A FILL dropped during MBIST
 leaves them armed. Position p inverts the stored cell that holds codeword bit
 ``p / 8`` of word ``p % 8``, and a position above 575 flips nothing. For
-example, position 83 makes data bit 10 of word 3 read CORRECTED.
+example, position 83 makes data bit 10 of word 3 read CORRECTED. Two enables on
+one position cancel.
 
 MBIST
 =====
@@ -483,7 +501,12 @@ first ``req_q`` cycle that sees done and reads 10,501, against a limit of
   start, so ``written`` stays as it was. The disabled list and the disable
   channel keep working.
 - Every line reads POISONED with data 0 after the test until it is filled.
+- ``fail`` and the per-macro results rise with the first failing compare,
+  before done.
 - done, fail and the per-macro results stay until the next start or reset.
+- An MBIST start drops the results of READs and FILLs on the port up to
+  ``EVENT_DELAY`` cycles before it, and the history takes those of earlier
+  ones.
 
 Reset
 =====
@@ -503,7 +526,8 @@ There is one clock domain and one reset. Let R be the first rising edge of
 - The banks leave reset at edge R + 3, before the first accepted request
   reaches them at edge R + 4.
 - SRAM contents are kept. The history, the list, counters, control, injection,
-  MBIST results and line buffers take their reset values. Scrubbing is off.
+  MBIST results and line buffers take their reset values. Scrubbing is off,
+  and after reset the scrubber starts at line 0.
 - A reset during MBIST ends the test, and the contents are then whatever the
   test left.
 - The ring keeps moving through reset.
@@ -574,7 +598,9 @@ own work, meet on one line or one resource. Line L is in bank ``L[2:0]``.
      - A FILL in the handshake cycle or before is written normally. A FILL in
        a later cycle, or in a cycle after a CFG_WRITE that listed the line, is
        stored poisoned and counted in CNT_FILL_DISABLED, and reads of the
-       line then return POISONED with the FILL's data.
+       line then return POISONED with the FILL's data. A handshake that finds
+       the list full lists nothing, so FILLs of its line are written
+       normally.
    * - Scrubber and listed lines
      - The scrubber skips listed lines. CNT_SCRUB rises once for each line
        that it reads.

@@ -121,9 +121,10 @@ spend it only if placed timing shows the need.
   one per bank in a cycle.
 - CFG_READ samples its register in its ``req_q`` cycle, and the value travels a
   delay line of the same length to ``ret_q``.
-- A bank access chosen in ``req_q`` cycle c gives its result to the history in
-  cycle c + ``EVENT_DELAY`` (5 at 8 lanes, 6 below). The top delays the FILL
-  events by the same amount, so the history sees reads and writes in
+- A bank access chosen in ``req_q`` cycle c gives its result to the read
+  counters and FIRST_UNCORR in cycle c + ``EVENT_DELAY`` (5 at 8 lanes, 6
+  below), and passes two more stages to reach the history. The top delays the
+  FILL events by the same amount, so the history sees reads and writes in
   bank-access order. At most two events arrive in a cycle (one demand, one
   maintenance), always for different banks.
 
@@ -568,9 +569,9 @@ and a bank that has just ended a sequence waits a cycle before it takes new
 work. Repairs run whether scrubbing is enabled or not. A demand read hands over
 only its line index, never its data.
 
-The scrubber is off after reset. When enabled it walks lines 0 to 2047 from
-where it stopped and wraps, skips listed lines, and waits while its line's bank
-is busy. CTRL sets the spacing of scrub READs (nukupuu-l3d interface, Register
+The scrubber is off after reset, and after reset it starts at line 0. When
+enabled it walks lines 0 to 2047 from where it stopped and wraps, skips listed
+lines, and waits while its line's bank is busy. CTRL sets the spacing of scrub READs (nukupuu-l3d interface, Register
 map). They are never closer than 4 cycles, because each line passes a list
 lookup and the slot candidate register before its READ.
 
@@ -589,9 +590,11 @@ channel).
   requesting only while the list had room withdrew the request when a
   configuration write filled the list (Reference models, Decisions, 2).
 - The handshake adds the line one cycle later to the lowest slot that was free
-  in the handshake cycle. If a configuration write takes that slot first, the
-  line waits a cycle for the next free one. The handshake frees the shown
-  history entry and ends all maintenance of the line.
+  in the handshake cycle. If a configuration write whose ``req_q`` cycle is
+  the handshake cycle or the next one takes that slot, the line goes to the
+  lowest free slot one cycle later. While it waits, the slot is found from the
+  slots as each cycle's configuration write leaves them. The handshake frees
+  the shown history entry and ends all maintenance of the line.
 - A handshake whose line a configuration write has listed meanwhile adds
   nothing. One that finds the list full adds nothing and sets ``list_full``.
   Both still free the entry and end the maintenance of the line (Reference
@@ -605,6 +608,12 @@ channel).
   ``req_q`` (Reference models, Decisions, 8). A FILL on the port in the
   handshake cycle is therefore written normally, and one in the next cycle is
   stored poisoned.
+- A line still waiting for its slot counts as listed only while the list has
+  a free slot. A cycle with a FILL in ``req_q`` has no configuration write, so
+  a waiting line with a free slot is placed in that cycle, and one without is
+  dropped. A FILL of a line whose handshake finds the list full is therefore
+  written normally and not counted. The event and scrub lookups follow the
+  same rule.
 - The scrubber skips listed lines, and the history ignores them, so a handshake
   never lists a line twice.
 
@@ -723,8 +732,8 @@ READ or EVICT that is on the request port now and will be in ``req_q`` next.
 The port decode only picks among three candidates ranked from registers, which
 keeps the north input path short. At 8 lanes none of this logic is built.
 
-``make lanes4`` builds the bench with the package set to 4 lanes and runs seven
-of its runs, and all seven pass. The failures that the first 4-lane builds
+``make lanes4`` builds the bench with the package set to 4 lanes and runs eight
+of its runs, and all eight pass. The failures that the first 4-lane builds
 showed in races and workload came from the testbench: a scrub aimed at a cycle
 in which the slot must drop its bank, and a scoreboard that matched the two
 beats of a line against different stored rows. The design is built, and is to
@@ -1311,6 +1320,13 @@ against its own model of this specification. It has one run for each plusarg
    * - reset
      - reset alone in mid-traffic, outputs low, state cleared and SRAM kept,
        a request in the first accepted cycle
+   * - list_full
+     - a disable handshake that meets DLIST writes taking the free slots
+       before, in and after the handshake cycle: the line is placed a cycle
+       late, or the handshake adds nothing and sets ``list_full``, a FILL
+       behind the handshake is stored poisoned and counted only when the line
+       is placed, and a corrected read whose result meets the dropped
+       placement is counted in a new history entry
 
 The slice delays the banks' reset behind its own, so the bank's reset rules
 (Bank partition, Reset) never show at the slice's ports. A small bench of the

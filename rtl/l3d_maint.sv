@@ -162,6 +162,7 @@ module l3d_maint (
   logic                         request_ready;
   logic                         listing_valid;
   logic [10:0]                  listing_line;
+  logic                         listing_kept;
   logic                         config_listing_valid;
   logic                         config_listed_q;
   logic [10:0]                  config_listed_line_q;
@@ -189,6 +190,7 @@ module l3d_maint (
     .dis_ready(dis_ready),
     .listing_valid(listing_valid),
     .listing_line(listing_line),
+    .listing_kept(listing_kept),
     .list_write(list_write),
     .list_write_index(list_write_index),
     .list_write_valid(list_write_valid),
@@ -242,6 +244,7 @@ module l3d_maint (
     .result_keep(result_keep),
     .listing_valid(listing_valid),
     .listing_line(listing_line),
+    .listing_kept(listing_kept),
     .config_listing_valid(config_listing_valid),
     .config_listing_line(list_write_line),
     .config_listed_valid(config_listed_q),

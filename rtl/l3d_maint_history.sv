@@ -23,6 +23,7 @@ module l3d_maint_history (
   // listings that take effect at the end of this cycle, and the configuration listing of the last one
   input  logic                  listing_valid,  // the shown request is handed over
   input  logic [10:0]           listing_line,
+  input  logic                  listing_kept,   // the handed-over line is not dropped in this cycle
   input  logic                  config_listing_valid,
   input  logic [10:0]           config_listing_line,
   input  logic                  config_listed_valid,
@@ -163,7 +164,7 @@ module l3d_maint_history (
       match_q <= match;
       follows_q <= follows;
       for (int k = 0; k < 2; k++) begin
-        match_listed_q[k] <= event_listed[k] | being_listed(event_line[k], listing_valid, listing_line, config_listing_valid, config_listing_line);
+        match_listed_q[k] <= event_listed[k] | being_listed(event_line[k], listing_kept, listing_line, config_listing_valid, config_listing_line);
       end
     end
   end

@@ -16,6 +16,7 @@ module l3d_maint_list (
   // line listed by the last handshake, in effect from the end of this cycle
   output logic                  listing_valid,
   output logic [10:0]           listing_line,
+  output logic                  listing_kept,   // and a slot is free for it, so it is not dropped now
 
   // configuration write, and the listing it made at the last edge
   input  logic                  list_write,
@@ -68,7 +69,10 @@ module l3d_maint_list (
   // LOOKUPS
   // A line handed over but not yet in a slot counts as listed from the cycle after the handshake
   // cycle, and a handshake line of this cycle already counts for the event and scrub lookups. Both
-  // start from registers; their users add the listings of this cycle themselves.
+  // start from registers; their users add the listings of this cycle themselves. A waiting line
+  // counts only while a slot is free, since with none its placement is dropped in this cycle. A cycle
+  // with a FILL in req_q has no configuration write, and a waiting line with a free slot is placed in
+  // it, so the FILL's lookup is exact.
   logic [ENTRIES-1:0]           req_match;
   logic [ENTRIES-1:0]           event_match;
   logic [ENTRIES-1:0]           scrub_match;
@@ -81,13 +85,16 @@ module l3d_maint_list (
     end
   end
 
-  assign req_listed = (|req_match) | (holding_q & (dis_line_q == req_line));
-  assign event_listed = (|event_match) | ((add_pending_q | holding_q) & (dis_line_q == event_line));
-  assign scrub_listed = (|scrub_match) | ((add_pending_q | holding_q) & (dis_line_q == scrub_line));
+  assign req_listed = (|req_match) | (holding_q & has_free_q & (dis_line_q == req_line));
+  assign event_listed = (|event_match) | ((add_pending_q | holding_q) & has_free_q & (dis_line_q == event_line));
+  assign scrub_listed = (|scrub_match) | ((add_pending_q | holding_q) & has_free_q & (dis_line_q == scrub_line));
 
   // FREE SLOT
-  // The lowest free slot is found from registers a cycle ahead. When configuration takes it in the
-  // meantime, the line waits a cycle for the next one.
+  // The lowest free slot is found a cycle ahead. The handshake takes the lowest slot free in its own
+  // cycle. A waiting line takes the lowest as this cycle's configuration write leaves them, so that
+  // in a cycle without a write it is placed whenever a slot is free. When configuration takes the
+  // slot in the meantime, the line waits a cycle for the next one.
+  logic [ENTRIES-1:0]           taken_next;
   logic                         placing;
   logic                         duplicate;
   logic                         slot_ready;
@@ -98,6 +105,7 @@ module l3d_maint_list (
 
   assign placing = add_pending_q | holding_q;
   assign duplicate = duplicate_q | (config_listing & (list_write_line == dis_line_q));
+  assign taken_next = (valid_q & ~write_select) | (write_select & {ENTRIES{list_write_valid}});
   assign slot_ready = |(first_free_q & ~valid_q & ~write_select);
   assign add = placing & ~duplicate & slot_ready;
   assign dropped = placing & ~duplicate & ~has_free_q;
@@ -122,8 +130,8 @@ module l3d_maint_list (
       add_pending_q <= handshake;
       holding_q <= placing & ~duplicate & ~add & ~dropped;
       add_done_q <= placing;
-      has_free_q <= ~(&((valid_q & ~write_select) | (write_select & {ENTRIES{list_write_valid}})));
-      first_free_q <= ~valid_q & (valid_q + 1'b1);
+      has_free_q <= ~(&taken_next);
+      first_free_q <= handshake ? (~valid_q & (valid_q + 1'b1)) : (~taken_next & (taken_next + 1'b1));
       full_event_q <= dropped | (~dis_valid_q & ~placing & request_valid & ~has_free_q);
       if (handshake) begin
         dis_valid_q <= 1'b0;
@@ -163,6 +171,7 @@ module l3d_maint_list (
   assign dis_valid = dis_valid_q;
   assign dis_line = dis_line_q;
   assign listing_valid = add_pending_q;
+  assign listing_kept = add_pending_q & has_free_q;
   assign listing_line = dis_line_q;
   assign list_valid = valid_q;
   assign list_line = line_q;

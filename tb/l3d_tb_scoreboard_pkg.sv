@@ -95,9 +95,16 @@ package l3d_tb_scoreboard_pkg;
     stuck_cell_t stuck_cells [$];
 
     // DISABLED LIST
+    // The list is kept as the request driven in the current cycle sees it, so a snapshot taken at
+    // the end of cycle t holds the slots as they are in cycle t + 2.
     bit list_valid [LIST_SLOTS];
     bit [10:0] list_line [LIST_SLOTS];
     int threshold_floor;               // lowest nonzero threshold since reset
+    bit [LIST_SLOTS-1:0] list_snapshot [4];
+    bit waiting_valid;                 // a handshake line still to be placed
+    bit [10:0] waiting_line;
+    longint waiting_cycle;             // cycle whose end places it
+    int unsigned list_drops;           // handshakes that found the list full
 
     // OBSERVED DEMAND RESULTS
     int unsigned status_count [4];     // since the counters were last cleared
@@ -136,6 +143,11 @@ package l3d_tb_scoreboard_pkg;
         list_valid[slot] = 1'b0;
         list_line[slot] = '0;
       end
+      for (int index = 0; index < 4; index++) list_snapshot[index] = '0;
+      waiting_valid = 1'b0;
+      waiting_line = '0;
+      waiting_cycle = 0;
+      list_drops = 0;
       scrub_seen = 1'b0;
       stuck_cells.delete();
       threshold_floor = 2;
@@ -194,15 +206,61 @@ package l3d_tb_scoreboard_pkg;
       return list_count() == LIST_SLOTS;
     endfunction
 
-    function int list_add(int line);
+    function bit [LIST_SLOTS-1:0] list_taken();
+      bit [LIST_SLOTS-1:0] taken;
+      for (int slot = 0; slot < LIST_SLOTS; slot++) taken[slot] = list_valid[slot];
+      return taken;
+    endfunction
+
+    function int lowest_free(bit [LIST_SLOTS-1:0] taken);
       for (int slot = 0; slot < LIST_SLOTS; slot++) begin
-        if (!list_valid[slot]) begin
-          list_valid[slot] = 1'b1;
-          list_line[slot] = line[10:0];
-          return slot;
-        end
+        if (!taken[slot]) return slot;
       end
       return -1;
+    endfunction
+
+    // HANDSHAKE PLACEMENT
+    // The line goes to the lowest slot that was free in the handshake cycle. A configuration write
+    // that lists another line in that slot first moves the placement a cycle later, to the lowest slot
+    // free in that cycle, and with no free slot the handshake adds nothing.
+    function void place_waiting(bit [LIST_SLOTS-1:0] taken_before);
+      int slot;
+      slot = lowest_free(taken_before);
+      if (slot < 0) begin
+        waiting_valid = 1'b0;
+        list_drops++;
+      end else if (list_valid[slot]) begin
+        waiting_cycle++;
+      end else begin
+        list_valid[slot] = 1'b1;
+        list_line[slot] = waiting_line;
+        waiting_valid = 1'b0;
+      end
+    endfunction
+
+    // Called from the monitor of the handshake cycle, after the request of that cycle was driven
+    function void list_handshake(longint cycle, bit [10:0] line);
+      if (listed(line)) return;
+      waiting_valid = 1'b1;
+      waiting_line = line;
+      waiting_cycle = cycle + 1;
+      place_waiting(list_snapshot[(cycle + 2) % 4]);
+    endfunction
+
+    // Called at the end of every cycle, after its monitor
+    function void list_cycle_end(longint cycle);
+      if (waiting_valid && waiting_cycle == cycle + 1) begin
+        if (listed(waiting_line)) waiting_valid = 1'b0;
+        else place_waiting(list_snapshot[(cycle + 3) % 4]);
+      end
+      list_snapshot[cycle % 4] = list_taken();
+    endfunction
+
+    // A FILL driven now reaches req_q in the waiting line's placement cycle, which no configuration
+    // write shares, so the line is placed exactly when a slot is free.
+    function bit marks_fill(int line);
+      if (listed(line)) return 1'b1;
+      return waiting_valid && waiting_line == line[10:0] && lowest_free(list_taken()) >= 0;
     endfunction
 
     // A line may be requested only after enough corrupt writes, or when it sits on the stuck cell.
@@ -216,7 +274,7 @@ package l3d_tb_scoreboard_pkg;
     function bit fill(int line, line_t data, bit poison, bit [10:0] flip0, bit [10:0] flip1);
       bit on_list;
       row_t row;
-      on_list = listed(line);
+      on_list = marks_fill(line);
       row = line_code::apply_flips(line_code::encode_line(data, poison || on_list), flip0, flip1);
       stored[line] = row;
       known[line] = 1'b1;
@@ -264,6 +322,7 @@ package l3d_tb_scoreboard_pkg;
         list_valid[slot] = 1'b0;
         list_line[slot] = '0;
       end
+      waiting_valid = 1'b0;
       for (int line = 0; line < LINES; line++) begin
         corrupt_writes[line] = (known[line] && read_status(line, stored[line]) == CORRECTED) ? 1 : 0;
       end

@@ -25,6 +25,18 @@ package l3d_tb_tests_pkg;
   localparam int HOLD_SECOND_GAP = 30;
   localparam int MBIST_MIN_CYCLES = 4 * 10 * 256 + 256;
   localparam int MBIST_MAX_CYCLES = 11999;
+  // Cycles from a read's req_q cycle to the read counters
+  localparam int EVENT_DELAY = (LANES == 8) ? 5 : 6;
+  // Handshakes that meet list writes: the free slots, the lines that configuration puts there, a
+  // filler line for every other slot, the first shown line and its injected error
+  localparam int MEETING_SLOT_LOW = 4;
+  localparam int MEETING_SLOT_HIGH = 20;
+  localparam int MEETING_SLOT_ONLY = 13;
+  localparam int MEETING_TAKER_LOW = 'h7F6;
+  localparam int MEETING_TAKER_HIGH = 'h7F7;
+  localparam int MEETING_FILLER = 'h780;
+  localparam int MEETING_FIRST_LINE = 'h640;
+  localparam int MEETING_POSITION = 83;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
@@ -82,6 +94,11 @@ package l3d_tb_tests_pkg;
     } fill_record_t;
     fill_record_t fill_log [$];
 
+    // LIST MEETING STATE
+    longint meeting_handshake;
+    int unsigned meeting_fills;
+    int unsigned meeting_drops;
+
     // FIGURES OF THE WORKLOAD
     int unsigned burst_first;
     int unsigned burst_last;
@@ -108,6 +125,7 @@ package l3d_tb_tests_pkg;
       forever begin
         @(posedge port.clk);
         monitor();
+        board.list_cycle_end(cycle);
         cycle++;
       end
     endtask
@@ -176,7 +194,7 @@ package l3d_tb_tests_pkg;
         end
       end
       if (handshake) begin
-        if (board.list_add(int'(port.dis_line)) < 0) board.fail(cycle, "disable handshake with a full list");
+        board.list_handshake(cycle, port.dis_line);
         handshake_count++;
         last_handshake_cycle = cycle;
       end
@@ -510,14 +528,25 @@ package l3d_tb_tests_pkg;
                 board.first_uncorrectable_valid ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_F800);
     endtask
 
+    // One slot against the bench's copy, taken once the read is driven, so that a handshake line
+    // placed at the end of the last cycle is included
+    task check_slot(int slot);
+      longint port_cycle;
+      int fate;
+      bit [63:0] value;
+      bit [63:0] mask;
+      drive(OP_CFG_READ, REG_DLIST + slot, random_line(), 1'b0, port_cycle, fate);
+      if (fate != ACCEPTED) return;
+      // The line field of a free slot is left free
+      value = board.list_valid[slot] ? {32'd0, 1'b1, 20'd0, board.list_line[slot]} : 64'd0;
+      mask = board.list_valid[slot] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_F800;
+      board.expect_value(port_cycle, REG_DLIST + slot, RET_CFG_ACK, {448'd0, value}, {{448{1'b1}}, mask});
+    endtask
+
     // Whole disabled list against the bench's copy
     task check_list();
       wait_quiet();
-      for (int slot = 0; slot < LIST_SLOTS; slot++) begin
-        // The line field of a free slot is left free
-        check_cfg(REG_DLIST + slot, board.list_valid[slot] ? {32'd0, 1'b1, 20'd0, board.list_line[slot]} : 64'd0,
-                  board.list_valid[slot] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_F800);
-      end
+      for (int slot = 0; slot < LIST_SLOTS; slot++) check_slot(slot);
     endtask
 
     task read_history(output bit [63:0] entries [16]);
@@ -1597,6 +1626,187 @@ package l3d_tb_tests_pkg;
       check_counters();
     endtask
 
+    // LIST MEETINGS
+    function bit [63:0] listing(int line);
+      return {32'd0, 1'b1, 20'd0, 11'(line)};
+    endfunction
+
+    // Every slot but the free ones holds a filler line, list_full and CNT_FILL_DISABLED are cleared,
+    // and the line is shown after two counted corrected errors while dis_ready stays low.
+    task start_meeting(int line, int free_slots [$]);
+      bit free;
+      for (int slot = 0; slot < LIST_SLOTS; slot++) begin
+        free = 1'b0;
+        foreach (free_slots[index]) begin
+          if (free_slots[index] == slot) free = 1'b1;
+        end
+        send_cfg_write(REG_DLIST + slot, free ? 64'h0 : listing(MEETING_FILLER + slot));
+      end
+      send_cfg_write(REG_STATUS, 64'h1);
+      send_cfg_write(REG_CNT_FILL_DISABLED, 64'h0);
+
+      inject(MEETING_POSITION);
+      send_fill(line, random_line());
+      send_read(line);
+      idle(60);
+      inject(MEETING_POSITION);
+      send_fill(line, random_line());
+      send_read(line);
+      wait_request(line, 60, "two corrected errors");
+      meeting_fills = fill_disabled_count;
+      meeting_drops = board.list_drops;
+    endtask
+
+    // Raises dis_ready in the cycle of the request just driven
+    task hand_over();
+      port.dis_ready = 1'b1;
+      meeting_handshake = cycle;
+    endtask
+
+    // The outcome is given as the slot that ends up holding the line (-1 for none), whether the FILL
+    // behind the handshake was stored poisoned and counted, and whether the handshake found the list
+    // full. The bench's list model must agree before the slice is read.
+    task finish_meeting(string name, int line, int slot, bit poisoned, bit dropped);
+      bit in_place;
+      wait_quiet();
+      if (last_handshake_cycle != meeting_handshake) begin
+        board.fail(cycle, $sformatf("%s: handshake expected in cycle %0d, last seen in %0d", name, meeting_handshake, last_handshake_cycle));
+      end
+      in_place = (slot >= 0) ? (board.list_valid[slot] && board.list_line[slot] == line[10:0]) : !board.listed(line);
+      if (!in_place) board.fail(cycle, $sformatf("%s: the list model does not leave line 0x%03h where expected", name, line));
+      if ((board.read_status(line, board.stored[line]) == POISONED) != poisoned || (fill_disabled_count != meeting_fills) != poisoned) begin
+        board.fail(cycle, $sformatf("%s: the list model stores the FILL of line 0x%03h otherwise", name, line));
+      end
+      if ((board.list_drops != meeting_drops) != dropped) board.fail(cycle, $sformatf("%s: the list model drops the handshake otherwise", name));
+
+      check_list();
+      send_read(line);
+      check_cfg(REG_CNT_FILL_DISABLED, fill_disabled_count);
+      check_cfg(REG_STATUS, {63'd0, dropped}, 64'h1);
+    endtask
+
+    task test_list_full();
+      int line;
+      ready_mode = READY_MANUAL;
+      port.dis_ready = 1'b0;
+      power_on_reset();
+      line = MEETING_FIRST_LINE;
+
+      // A write in the handshake cycle takes the only free slot
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      finish_meeting("write in the handshake cycle", line, -1, 1'b0, 1'b1);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // Writes in the cycle before and in the handshake cycle take both free slots
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      send_cfg_write(REG_DLIST + MEETING_SLOT_HIGH, listing(MEETING_TAKER_HIGH));
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      finish_meeting("writes before and in the handshake cycle", line, -1, 1'b0, 1'b1);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // Writes in the handshake cycle and the next take both free slots, so the line waits twice
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      send_cfg_write(REG_DLIST + MEETING_SLOT_HIGH, listing(MEETING_TAKER_HIGH));
+      port.dis_ready = 1'b0;
+      send_fill(line, random_line());
+      finish_meeting("writes in and after the handshake cycle", line, -1, 1'b0, 1'b1);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // The waiting line takes the high slot a cycle late, before a write replaces it
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      send_cfg_write(REG_DLIST + MEETING_SLOT_HIGH, listing(MEETING_TAKER_HIGH));
+      finish_meeting("high slot replaced after the placement", line, -1, 1'b1, 1'b0);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // The same placement, read back in the first cycle that sees it
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      check_slot(MEETING_SLOT_HIGH);
+      finish_meeting("high slot a cycle late", line, MEETING_SLOT_HIGH, 1'b1, 1'b0);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // No write: the line takes the only free slot in the cycle after the handshake cycle
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      check_slot(MEETING_SLOT_ONLY);
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      check_slot(MEETING_SLOT_ONLY);
+      finish_meeting("only slot, no write", line, MEETING_SLOT_ONLY, 1'b1, 1'b0);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // A write a cycle after the placement replaces the line before the FILL reaches req_q
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      idle(1);
+      hand_over();
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      port.dis_ready = 1'b0;
+      send_fill(line, random_line());
+      finish_meeting("only slot replaced after the placement", line, -1, 1'b0, 1'b0);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // A write in the cycle before the handshake cycle takes the only free slot
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      idle(1);
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      finish_meeting("write before the handshake cycle", line, -1, 1'b0, 1'b1);
+      check_history(line, 0, 0, 0, 0);
+      line += 9;
+
+      // A corrected read EVENT_DELAY cycles ahead of the handshake has its result looked up in the
+      // cycle that drops the placement. It is taken into a new entry, because the line was never listed.
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_read(line);
+      idle(EVENT_DELAY - 1);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      finish_meeting("corrected result in the dropping cycle", line, -1, 1'b0, 1'b1);
+      check_history(line, 1, 1, 0, 0);
+      line += 9;
+
+      // The same for a placement that found no free slot at the handshake, which it drops in the
+      // next cycle
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_read(line);
+      idle(EVENT_DELAY - 1);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      idle(1);
+      hand_over();
+      send_fill(line, random_line());
+      port.dis_ready = 1'b0;
+      finish_meeting("corrected result in the cycle after the handshake cycle", line, -1, 1'b0, 1'b1);
+      check_history(line, 1, 1, 0, 0);
+      check_counters();
+    endtask
+
     // Scrub reads counted over a window: never more than one every interval + 1 cycles, and with
     // idle banks at least a quarter of that, since the scrubber waits only for a busy bank.
     task scrub_rate(bit [63:0] control, int window, int expected);
@@ -1897,6 +2107,9 @@ package l3d_tb_tests_pkg;
       fill_mbist_count = 0;
       fill_disabled_count = 0;
       last_line_read_cycle = -10;
+      meeting_handshake = -1;
+      meeting_fills = 0;
+      meeting_drops = 0;
       burst_first = 0;
       burst_last = 0;
       board = new();
@@ -1926,6 +2139,7 @@ package l3d_tb_tests_pkg;
         "races": test_races();
         "config": test_config();
         "reset": test_reset();
+        "list_full": test_list_full();
         default: board.fail(0, $sformatf("unknown test '%s'", test_name));
       endcase
       wait_quiet();

@@ -91,7 +91,7 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
 
 `DECODE_LANES` is 8, the largest setting, which comes nearest the estimate of 22,000 cells a bank. At 4 lanes all
-seven runs of `make lanes4` pass.
+eight runs of `make lanes4` pass.
 
 ## Tools
 
