@@ -44,7 +44,7 @@ BANK_FINAL_VIEWS = $(addprefix $(BANK_FINAL)/,$(BANK_VIEW_NAMES))
 .PHONY: ci ci-function ci-layout test model bench lanes4 early floorplan-check bank-place bank bank-views bank-placed-views \
         bank-route slice-synth slice-place slice-route slice slice-eco pictures clean FORCE signoff signoff-bank signoff-slice checks \
         signoff-bank-record signoff-bank-release signoff-slice-record signoff-slice-release \
-        reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins slvt-share
+        reset-check scan-tiny scan-bank scan-slice flat-timing sram-pins scan-enable slvt-share
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates: a stamp is rewritten only
@@ -264,9 +264,34 @@ sram-pins: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 	! SRAM_DATABASE=$(BANK_FINAL)/6_final.odb SRAM_SPEF=$(BANK_FINAL)/6_final.spef \
 	  SRAM_EXTRA_SDC=tests/cases/clock_uncertainty_900.sdc \
 	  openroad -threads 2 -exit -no_init scripts/sram_pin_slack.tcl > $(BUILD)/flat/sram-bad.log 2>&1
-	SRAM_DATABASE=$(BANK_FINAL)/6_final.odb SRAM_SPEF=$(BANK_FINAL)/6_final.spef \
-	  openroad -threads 2 -exit -no_init scripts/sram_pin_slack.tcl
-	scripts/flat_timing.sh --sram-pins $(BUILD)/flat/sram $(FLAT_TOP) $(FLAT_BANK)
+	status=0; \
+	for mode in func capture; do \
+	  SRAM_MODE=$$mode SRAM_DATABASE=$(BANK_FINAL)/6_final.odb SRAM_SPEF=$(BANK_FINAL)/6_final.spef \
+	    openroad -threads 2 -exit -no_init scripts/sram_pin_slack.tcl || status=1; \
+	done; \
+	scripts/flat_timing.sh --sram-pins $(BUILD)/flat/sram $(FLAT_TOP) $(FLAT_BANK) || status=1; \
+	exit $$status
+
+# scan_en in shift, with its case analysis lifted: each level alone and flat, at SS and FF.
+SCAN_ENABLE_TIMING = openroad -threads 2 -exit -no_init scripts/scan_enable_timing.tcl
+BANK_SCAN_ENABLE = SCAN_LEVEL=bank SCAN_DATABASE=$(BANK_FINAL)/6_final.odb SCAN_SPEF=$(BANK_FINAL)/6_final.spef
+SLICE_SCAN_ENABLE = SCAN_LEVEL=slice SCAN_DATABASE=$(SLICE_FINAL)/6_final.odb SCAN_SPEF=$(SLICE_FINAL)/6_final.spef \
+                    SCAN_BANK_VIEWS=$(BANK_FINAL)
+
+scan-enable: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
+	mkdir -p $(BUILD)/scan-enable
+	! $(BANK_SCAN_ENABLE) SCAN_CORNER=SS SCAN_EXTRA_SDC=tests/cases/scan_enable_late.sdc \
+	  $(SCAN_ENABLE_TIMING) > $(BUILD)/scan-enable/bad.log 2>&1
+	status=0; \
+	for corner in SS FF; do \
+	  $(BANK_SCAN_ENABLE) SCAN_CORNER=$$corner $(SCAN_ENABLE_TIMING) > $(BUILD)/scan-enable/bank_$$corner.log 2>&1 || status=1; \
+	  $(SLICE_SCAN_ENABLE) SCAN_CORNER=$$corner $(SCAN_ENABLE_TIMING) > $(BUILD)/scan-enable/slice_$$corner.log 2>&1 || status=1; \
+	done; \
+	for log in $(BUILD)/scan-enable/bank_*.log $(BUILD)/scan-enable/slice_*.log; do \
+	  grep "scan_en timing level=" $$log || { echo "FAIL scan_en timing: no result in $$log"; status=1; }; \
+	done; \
+	scripts/flat_timing.sh --scan-enable $(BUILD)/scan-enable/flat $(FLAT_TOP) $(FLAT_BANK) || status=1; \
+	exit $$status
 
 slvt-share: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 	mkdir -p $(BUILD)/ci
@@ -314,7 +339,7 @@ signoff-slice-release: slice
 
 # Each check runs even when an earlier one fails; make reports every failure at the end.
 checks: bank slice
-	$(MAKE) -k floorplan-check reset-check netlist-checks flat-timing sram-pins slvt-share clock-arrivals
+	$(MAKE) -k floorplan-check reset-check netlist-checks flat-timing sram-pins scan-enable slvt-share clock-arrivals
 
 # A verdict that is not PASS, or a failed check, does not stop the later phases: each phase's failure
 # is written down, and make signoff fails at the end if any phase did.

@@ -1094,7 +1094,13 @@ budget, so 100 ps moved into the bank (Design review, R14).
 
 The BIST source select sits ahead of the input register, so it is off the
 SRAM paths, which the fixed latency cannot pipeline. These paths still need a
-check of our own in every mode (see Verification).
+check of our own in the at-speed modes (see Verification). It runs func and
+capture. Capture leaves the MBIST select free, so it times both sources of
+every SRAM input at 1 GHz and covers mbist. The mbist session cannot stand in
+for it, because the case analysis holds the enable of the data register's
+clock gate at 1, and the timer then times no path of the registers behind
+that gate, so every ``wd_in`` pin shows unconstrained there. Shift is left
+out, since every flop takes its scan input and the SRAM inputs have 10 ns.
 
 Power grid and IR drop
 ======================
@@ -1369,9 +1375,16 @@ first runs on a bad input in tests/cases, which it must reject.
    * - Check
      - Limit
      - Runs in
-   * - SRAM-pin setup slack (``make sram-pins``), at every SRAM input pin in
-       func at SS, in the bank alone and flat
-     - at least 25 ps
+   * - SRAM-pin setup slack (``make sram-pins``), at every SRAM pin: the
+       paths that end at its inputs and those that start at ``rd_out`` into
+       ``rd_q``, in func and capture at SS, in the bank alone and flat
+     - at least 25 ps, every pin timed
+     - ``make signoff``
+   * - Scan enable timing (``make scan-enable``), shift with the case
+       analysis on ``scan_en`` lifted, each level alone and flat, at SS and
+       FF
+     - setup and hold slack at least 0 against the port budgets of
+       ``scan_en``, every SE pin timed
      - ``make signoff``
    * - Flat timing (``make flat-timing``), the top's netlist with the bank's
        for all eight instances and their SPEF, every mode at SS and FF, one

@@ -6,11 +6,19 @@ check="flat timing"
 session_script=$root/scripts/flat_timing.tcl
 modes=${FLAT_MODES:-func mbist shift capture}
 corners=${FLAT_CORNERS:-SS FF}
-# The SRAM pin check needs only the session in func mode at SS.
+# The scan enable check runs shift with scan_en free, at both corners.
+if [ "${1:-}" = --scan-enable ]; then
+  check="scan_en timing"
+  session_script=$root/scripts/scan_enable_timing.tcl
+  modes=shift
+  corners="SS FF"
+  shift
+fi
+# The SRAM pin check runs func and capture at SS.
 if [ "${1:-}" = --sram-pins ]; then
   check="SRAM pin slack"
   session_script=$root/scripts/sram_pin_slack.tcl
-  modes=func
+  modes=${FLAT_MODES:-func capture}
   corners=SS
   shift
 fi
@@ -22,7 +30,7 @@ fail() {
 
 # A netlist X.v comes with its extracted X.spef beside it. A database X.odb is written out to OUT
 # first, with parasitics estimated from placement.
-[ $# -eq 3 ] || fail "usage: $0 [--sram-pins] OUT TOP.v|TOP.odb BANK.v|BANK.odb"
+[ $# -eq 3 ] || fail "usage: $0 [--sram-pins | --scan-enable] OUT TOP.v|TOP.odb BANK.v|BANK.odb"
 out=$1
 top=$2
 bank=$3
@@ -115,11 +123,25 @@ done | xargs -P 2 -L 1 bash -c 'run_session "$0" "$1"'
 
 # VERDICT
 if [ "$check" = "SRAM pin slack" ]; then
-  log=$out/func_SS/sta.log
-  grep -q "SRAM pin slack:" "$log" || fail "no result, see $log"
-  sed -n '/^worst SRAM input pins/,$p' "$log"
-  grep -q "^PASS SRAM pin slack:" "$log"
-  exit
+  failed=0
+  for mode in $modes; do
+    log=$out/${mode}_SS/sta.log
+    grep -q "SRAM pin slack in $mode:" "$log" || fail "no result in $mode, see $log"
+    sed -n '/^worst SRAM pins/,$p' "$log"
+    grep -q "^PASS SRAM pin slack in $mode:" "$log" || failed=1
+  done
+  [ "$modes" = "func capture" ] || { echo "PARTIAL SRAM pin slack: modes $modes only"; exit 1; }
+  exit $failed
+fi
+if [ "$check" = "scan_en timing" ]; then
+  failed=0
+  for corner in $corners; do
+    log=$out/shift_$corner/sta.log
+    grep -q "scan_en timing level=flat corner=$corner " "$log" || fail "no result at $corner, see $log"
+    grep "scan_en timing level=flat" "$log"
+    grep -q "^PASS scan_en timing" "$log" || failed=1
+  done
+  exit $failed
 fi
 /usr/bin/python3 - "$out" "$limits" "$modes" "$corners" "$FLAT_CLOCKS" "$(( $(date +%s) - start ))" <<'EOF'
 import fnmatch, pathlib, re, sys, tomllib
