@@ -71,13 +71,18 @@ foreach pin $enable_pins {
 
 # WORST PATHS
 # The settle time is how long before a clock edge at the clk port a change of scan_en at its own
-# port must come: the period less the setup slack and the input delay, so the driving cell's own
-# delay counts in the tree. The hold figure is how long after an edge it must stay, negative when
-# it may change at the edge. Both come from the worst path's report.
-proc worst_path {delay} {
+# port must come to reach every SE pin: the period less the setup slack and the input delay, so the
+# driving cell's own delay counts in the tree. The hold figure is how long after an edge it must
+# stay, negative when it may change at the edge. The gates that pass the chain ends to scan_out
+# are judged on their slack alone, since their budget is the output delay.
+proc worst_path {delay to} {
   set channel [file tempfile name]
   close $channel
-  report_checks -from [get_ports scan_en] -path_delay $delay -format full -digits 3 > $name
+  if {$to eq "all"} {
+    report_checks -from [get_ports scan_en] -path_delay $delay -format full -digits 3 > $name
+  } else {
+    report_checks -from [get_ports scan_en] -to $to -path_delay $delay -format full -digits 3 > $name
+  }
   set channel [open $name]
   set text [read $channel]
   close $channel
@@ -89,21 +94,28 @@ proc worst_path {delay} {
   }
   return [list $slack $port_arrival $endpoint $text]
 }
-lassign [worst_path max] setup_slack setup_input setup_end setup_report
-lassign [worst_path min] hold_slack hold_input hold_end hold_report
+lassign [worst_path max $enable_pins] setup_slack setup_input setup_end setup_report
+lassign [worst_path min $enable_pins] hold_slack hold_input hold_end hold_report
+lassign [worst_path max all] any_setup_slack - any_setup_end any_setup_report
+lassign [worst_path min all] any_hold_slack - any_hold_end -
 set settle [expr {$period - $setup_slack - $setup_input}]
 set hold_after [expr {$hold_input - $hold_slack}]
 puts $setup_report
 puts $hold_report
+if {$any_setup_end ne $setup_end} {
+  puts $any_setup_report
+}
 foreach pin [lrange $unconstrained 0 9] {
   puts "unconstrained $pin"
 }
 
 # VERDICT
-set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $unconstrained] ? "PASS" : "FAIL"}]
-puts [format "%s scan_en timing level=%s corner=%s period=%.0f se_pins=%d unconstrained=%d setup_slack=%.1f hold_slack=%.1f input_max=%.1f input_min=%.1f settle=%.1f hold_after=%.1f setup_end=%s hold_end=%s" \
-  $verdict $level $corner $period [llength $enable_pins] [llength $unconstrained] $setup_slack $hold_slack \
-  $setup_input $hold_input $settle $hold_after $setup_end $hold_end]
+set worst_setup [expr {min($setup_slack, $any_setup_slack)}]
+set worst_hold [expr {min($hold_slack, $any_hold_slack)}]
+set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 && ![llength $unconstrained] ? "PASS" : "FAIL"}]
+puts [format "%s scan_en timing level=%s corner=%s period=%.0f se_pins=%d unconstrained=%d setup_slack=%.1f hold_slack=%.1f se_setup_slack=%.1f se_hold_slack=%.1f input_max=%.1f input_min=%.1f settle=%.1f hold_after=%.1f setup_end=%s hold_end=%s" \
+  $verdict $level $corner $period [llength $enable_pins] [llength $unconstrained] $worst_setup $worst_hold \
+  $setup_slack $hold_slack $setup_input $hold_input $settle $hold_after $setup_end $hold_end]
 if {$verdict eq "FAIL"} {
   exit 1
 }
