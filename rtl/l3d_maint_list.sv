@@ -93,7 +93,9 @@ module l3d_maint_list (
   // The lowest free slot is found a cycle ahead. The handshake takes the lowest slot free in its own
   // cycle. A waiting line takes the lowest as this cycle's configuration write leaves them, so that
   // in a cycle without a write it is placed whenever a slot is free. When configuration takes the
-  // slot in the meantime, the line waits a cycle for the next one.
+  // slot in the meantime, the line waits a cycle for the next one. The choice goes by dis_valid_q, not
+  // by the handshake: nothing is placed while a request is shown, and dis_ready at the end of the
+  // increment missed setup by 63 ps on the routed top.
   logic [ENTRIES-1:0]           taken_next;
   logic                         placing;
   logic                         duplicate;
@@ -131,7 +133,7 @@ module l3d_maint_list (
       holding_q <= placing & ~duplicate & ~add & ~dropped;
       add_done_q <= placing;
       has_free_q <= ~(&taken_next);
-      first_free_q <= handshake ? (~valid_q & (valid_q + 1'b1)) : (~taken_next & (taken_next + 1'b1));
+      first_free_q <= dis_valid_q ? (~valid_q & (valid_q + 1'b1)) : (~taken_next & (taken_next + 1'b1));
       full_event_q <= dropped | (~dis_valid_q & ~placing & request_valid & ~has_free_q);
       if (handshake) begin
         dis_valid_q <= 1'b0;
