@@ -55,6 +55,12 @@ closed the top's clock item: the worst clock slew at TT is 41.0 ps against 60 (6
 timing (-7.6 ps setup in func, -8.3 ps in capture) and clock arrivals (6 of 214) still fail. slice-eco-7 is the
 top that `make signoff` now builds, but no release run has built it yet.
 
+The disabled list has since been mended: a FILL behind a disable handshake that found the list full was stored
+poisoned and counted, although the line never reached the list (the testbench's list_full run shows it at 8 and 4
+lanes). The mend changes the top's RTL, so release-4 (runs/release-4.rst) lays out both levels with it. The bank's
+stages read none of the changed files and rebuilt bank-eco-12. When this was written the top of release-4 had passed
+its ECO stage with no router violation, and its sign-off and the project's checks on it were running.
+
 Two earlier release runs are recorded: release-1 (runs/release-1.rst, commit cc5d60e, tag v1.0 until release-3),
 which came before both ECO stages and the top's second routing (setup -62.0 ps at the top, five router violations
 and an LVS short in the bank), and release-2 (runs/release-2.rst, commit 3829bda), which built the same databases
@@ -75,7 +81,7 @@ typical-only SRAM timing view or the abstract SRAM model are estimates.
 | Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 to 15 (bank-eco-12) |
 | Top setup slack at SS | not negative | +13.0 ps, none missed; flat -8.1 ps in func and mbist, -8.2 ps in capture (into `u_return`) | slice-signoff-8 and 10, `make flat-timing` (slice-eco-6, bank-eco-12; release-3) |
 | Top hold slack at FF | not negative | +11.6 ps, none missed (+20.2 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-8 and 10, `make flat-timing` (slice-eco-6, bank-eco-12; release-3) |
-| SRAM-pin setup slack in func at SS | at least 25 ps | 35.6 ps at `g_macro[2]` `wd_in[43]` in the bank alone, 40.7 ps in the top; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12, slice-eco-6) |
+| SRAM-pin setup slack, paths into the SRAM inputs and from `rd_out` into `rd_q`, in func and capture at SS | at least 25 ps | bank alone: 35.6 ps at `g_macro[2]` `wd_in[43]`, 528.1 ps from `rd_out`, in both modes; flat (inputs only, func): 40.7 ps on slice-eco-6; an estimate on the typical-only SRAM view | `make sram-pins` (bank-eco-12 in release-4; slice-eco-6) |
 | Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist | `make scan-netlist` (bank-eco-12) |
 | Top scan chains | 4, at most 1,500 flops | 4 of 1,083 to 1,084; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,479 flops | `make scan-netlist` (slice-eco-6, bank-eco-12) |
 | SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 21.5% (9,099 of 42,229) | `make slvt-share` (bank-eco-12, slice-eco-6) |
@@ -108,11 +114,11 @@ a long run.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: model tests, the bench, mutants and coverage through `signoff`, the bank flow through placement, the floorplan and scan check, the scan shift, SLVT and four-state reset checks, and `signoff run --early` on both levels |
-| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and the final bank's views in its ECO stage, whose GDS holds the final bank's; the bank's ECO and sign-off run beside the top's clock tree and routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
+| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, scan enable timing, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and the final bank's views in its ECO stage, whose GDS holds the final bank's; the bank's ECO and sign-off run beside the top's clock tree and routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
 | `make model` | The code proofs and the two Murphi models (outside CI, about 2 minutes) |
 | `make bank-place`, `make bank-route`, `make bank` | The bank partition through placement, to its routed GDS, or through the two rounds of the ECO stage to its final GDS |
 | `make slice-place`, `make slice-route`, `make slice` | The top through placement, to its routed GDS (from the routed bank's views), or through its ECO stage against the final bank's views to its final GDS with the final bank merged (the top's product) |
-| `make flat-timing`, `make sram-pins`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
+| `make flat-timing`, `make sram-pins`, `make scan-enable`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
 | `make netlist-checks` | MBIST (`make mbist-netlist`), the four-state reset (`make reset-netlist`) and the scan shift (`make scan-netlist`) on the routed netlists, rules in flow/netlist_checks.mk, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
 | `make pictures` | The layout pictures in runs/ |
