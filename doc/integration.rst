@@ -11,8 +11,8 @@ that places, clocks, powers and tests it. What is seen at the ports is
 specified in the interface document (nukupuu-l3d interface), and the design
 itself in the specification (nukupuu-l3d specification).
 
-The figures below come from the release run (release-3: ``make signoff
-RELEASE=1`` from a clean checkout), both levels routed in it, and the clock
+The figures below come from the release run (release-4: ``make signoff
+RELEASE=1`` in a clean clone), both levels routed in it, and the clock
 figures from ``make views`` on those databases. The design is not
 signed off, and its open misses are listed in signoff/pending.
 
@@ -99,7 +99,7 @@ build/views/l3d_slice_ring_pins.tsv, one row per bit (bit, ``ring_in``
 height, ``ring_out`` height, layer, heights in um), and the script that
 writes it, scripts/ring_pin_order.py, fails when a bit breaks the rule. It is
 first run on tests/cases/ring_pins_offset.def, in which one bit is out of
-line, and must reject it. On the release run (release-3) all 288 bits pass,
+line, and must reject it. On the release run (release-4) all 288 bits pass,
 from 160.848 to 215.952 um on M6.
 
 Clock
@@ -123,7 +123,7 @@ top's netlist with the bank's netlist in all eight instances and the
 extracted parasitics of both, with no derate. The figures are the arrival of
 the rising edge at each register clock pin, in ps from ``clk``
 (build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, written
-by ``make views`` on the databases of the release run, release-3).
+by ``make views`` on the databases of the release run, release-4).
 
 .. list-table::
    :header-rows: 1
@@ -137,49 +137,52 @@ by ``make views`` on the databases of the release run, release-3).
      - FF mean
    * - Top registers
      - 4,335
-     - 629.2 to 705.0
-     - 662.7
-     - 367.5 to 435.2
-     - 403.6
+     - 639.3 to 694.8
+     - 666.0
+     - 378.2 to 439.4
+     - 408.7
    * - Bank registers, all eight banks
      - 18,144
-     - 605.3 to 668.7
-     - 632.0
-     - 378.0 to 433.3
-     - 401.1
+     - 606.3 to 673.5
+     - 635.8
+     - 378.7 to 437.5
+     - 404.2
    * - SRAM clock pins
      - 72
-     - 604.6 to 663.3
-     - 633.8
-     - 395.9 to 459.3
-     - 424.3
+     - 605.7 to 668.1
+     - 637.6
+     - 396.7 to 463.5
+     - 427.5
    * - Every sink
      - 22,551
-     - 604.6 to 705.0
-     - 637.9
-     - 367.5 to 459.3
-     - 401.7
+     - 605.7 to 694.8
+     - 641.6
+     - 378.2 to 463.5
+     - 405.2
 
-The skew across every sink is 100.4 ps at SS and 91.8 ps at FF. Within the
-top's registers it is 75.8 ps at SS and 67.6 ps at FF, and within one bank
+The skew across every sink is 89.2 ps at SS and 85.3 ps at FF. Within the
+top's registers it is 55.5 ps at SS and 61.3 ps at FF, and within one bank
 41.3 ps at SS and 37.3 ps at FF. The rest is between the levels: each bank's
-registers run ahead of the top's by 17.5 ps (``u_bank0``) to 39.7 ps
-(``u_bank7``) in the mean at SS; at FF they range from 8.3 ps behind the
-top's mean (``u_bank0``) to 9.7 ps ahead of it (``u_bank3`` and ``u_bank7``).
-The bank clock pins are reached at 373.8 to 391.3 ps at SS and 236.2 to
-252.0 ps at FF, measured at the first cells inside the banks. This skew costs
+registers run ahead of the top's by 16.0 ps (``u_bank0``) to 41.9 ps
+(``u_bank7``) in the mean at SS; at FF they range from 7.5 ps behind the
+top's mean (``u_bank0``) to 14.1 ps ahead of it (``u_bank7``).
+The bank clock pins are reached at 374.8 to 396.3 ps at SS and 236.9 to
+256.2 ps at FF, measured at the first cells inside the banks. This skew costs
 setup in capture and hold at the crossings into and out of the banks in flat
-timing (release-3: setup -8.1 ps in func and -8.2 ps in capture at SS, into
-``u_return``; hold is met, +3.3 ps at FF), and it is open. Every port but the banks' scan chains is
+timing, and it is open. In release-4 flat timing misses setup by 121.7 ps at
+SS on one broadcast bit (``u_steer/bank_cmd_data[155]`` into ``u_bank7``,
+``u_bank3`` and ``u_bank2``), a miss that the top's own timing against the
+bank's views does not show and that has not been traced; hold is met, +3.3 ps
+at FF. Every port but the banks' scan chains is
 registered at the top, so the chip meets this skew only at ``scan_in[35:4]``
 and ``scan_out[35:4]``, in shift at 10 ns.
 
 The top's Liberty views carry a minimum and a maximum clock tree path at
-``clk`` (259.1 and 598.1 ps at SS, rising). The minimum is taken at the earliest bank
+``clk`` (259.9 and 587.8 ps at SS, rising). The minimum is taken at the earliest bank
 clock pin and leaves out the bank's own insertion. Both come from the top
 timed with the banks' Liberty views. The clock arrival check compares that
-timing with flat timing: on release-3 the two differ by 16.1 ps on the bank
-registers and 19.6 ps on the SRAMs at SS, against the 10 ps it allows, and the
+timing with flat timing: on release-4 the two differ by 15.9 ps on the bank
+registers and 19.4 ps on the SRAMs at SS, against the 10 ps it allows, and the
 difference has not been traced. The chip's tree should be balanced against the
 flat figures above.
 
@@ -264,7 +267,7 @@ Scan is full, with 36 chains: four at the top and four in each bank. Chain
 4 + 4b + c runs from ``scan_in[4+4b+c]`` through chain c of ``u_bank<b>`` to
 ``scan_out[4+4b+c]``. Each chain is stitched by the placement of its flops,
 so its order follows the layout, not the RTL. The map below is from the scan
-shift check on the routed netlists of the release run (release-3), which
+shift check on the routed netlists of the release run (release-4), which
 traces every chain in the database and shifts a random pattern through all
 36 of them.
 
@@ -281,26 +284,26 @@ traces every chain in the database and shifts a random pattern through all
      - ``scan_in[0]``, ``scan_out[0]``
      - 1,083
      - inverted
-     - ``u_maint/u_list/list_line[152]`` to
-       ``u_steer/g_cfg_stage[3].stage_data_q[14]``
+     - ``u_maint/u_list/list_line[258]`` to
+       ``u_steer/bank_cmd_data[59]``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 1,084
      - true
-     - ``u_maint/g_bank[2].u_sequence/candidate_set[3]`` to
-       ``u_steer/bank_cmd_data[228]``
+     - ``u_maint/g_bank[2].u_sequence/candidate_set[5]`` to
+       ``u_steer/data_q[241]``
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 1,084
      - true
-     - ``u_maint/g_bank[6].u_sequence/candidate_set[0]`` to
-       ``u_steer/data_q[231]``
+     - ``u_maint/u_list/list_line[227]`` to
+       ``u_steer/data_q[240]``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 1,084
      - true
-     - ``u_maint/u_history/history_line[46]`` to
-       ``u_steer/bank_cmd_data[377]``
+     - ``u_maint/u_history/history_count[48]`` to
+       ``u_steer/data_q[388]``
    * - 4 + 4b
      - ``scan_in[4+4b]``, ``scan_out[4+4b]``
      - 567
@@ -324,7 +327,7 @@ traces every chain in the database and shifts a random pattern through all
 
 The flops are named above by the register bit they hold. In the netlists the
 instance names carry the suffix of synthesis (for example
-``u_steer/bank_cmd_data\[228\]$_DFF_P_``). The top has 4,335 scan flops and
+``u_steer/bank_cmd_data\[59\]$_DFF_P_``). The top has 4,335 scan flops and
 each bank 2,268, 22,479 in all. An inverted
 chain gives at ``scan_out`` the complement of the bit that entered at
 ``scan_in``, because its flops pass the data on through their inverting
@@ -362,6 +365,16 @@ The MBIST select has no port. It is the sequencer's running register, which is
 set by a configuration packet, so a tester reaches MBIST through the request
 port alone. In the at-speed modes ``scan_in`` must be held steady, because the
 timing of the slice assumes it.
+
+``scan_en`` reaches 4,350 SE pins at the top and 2,272 in each bank through a
+buffer tree. Timed in shift with its case analysis lifted, flat with the eight
+banks and extracted parasitics (release-4, ``make scan-enable``), it must be
+stable from 835.5 ps before a rising edge of ``clk`` at the slice's pin to
+324.4 ps after it at SS, and from 521.2 ps before to 229.2 ps after at FF. Within the
+shift budgets (a change from the mean clock arrival to 4.0 ns after it)
+the setup slack is 4,474 ps and the hold slack 284 ps at SS. A tester that
+switches between shift and capture must give ``scan_en`` at least the settle
+time before the first edge in the new mode.
 
 MBIST
 =====
@@ -419,23 +432,23 @@ the levels, because their drops add.
    * - Bank
      - 1.0%
      - its M5 supply pins
-     - 0.37% on VDD, 0.29% on VSS (release-3, bank-signoff-15)
+     - 0.37% on VDD, 0.29% on VSS (release-4, bank-signoff-17)
    * - Top
      - 1.5%
      - the M9 feed points
-     - 0.82% on VDD, 0.74% on VSS at the feed points (release-3,
-       slice-signoff-10)
+     - 0.83% on VDD, 0.71% on VSS at the feed points (release-4,
+       slice-signoff-11)
    * - Sum
      - 2.5%
      -
      -
 
-Both levels meet their shares. The top's worst drop is 5.2 mV on VDD and 4.6 mV
-on VSS (release-3).
+Both levels meet their shares. The top's worst drop is 5.2 mV on VDD and 4.5 mV
+on VSS (release-4).
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
-with extracted parasitics, is 497.2 mW (release-3, slice-signoff-10), of which
-each bank counts 59.04 mW (bank-signoff-15). Each bank's figure holds 31.5 mW for its
+with extracted parasitics, is 497.4 mW (release-4, slice-signoff-11), of which
+each bank counts 59.04 mW (bank-signoff-17). Each bank's figure holds 31.5 mW for its
 nine SRAMs at 3.5 mW each, so 252 mW of the slice's power is the SRAMs' share.
 
 Views
@@ -497,9 +510,11 @@ Estimates
 These figures rest on the abstract, typical-only SRAM model and are
 estimates:
 
-- SRAM-pin setup slack in ``func`` at SS, 35.6 ps in the routed bank against
-  the 25 ps asked for (release-3, ``make sram-pins``)
-- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.2 mW, and every
+- SRAM-pin setup slack in ``func`` and ``capture`` at SS against the 25 ps
+  asked for: 35.6 ps into the SRAM inputs and 528.1 ps from ``rd_out`` into
+  ``rd_q`` in the routed bank, 40.7 and 533.9 ps flat (release-4,
+  ``make sram-pins``)
+- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.4 mW, and every
   IR drop figure above, since each includes it
 - the SRAM timing at SS and FF, where the typical view serves both corners
   with a 10% derate (clock to output 218 ps, timed as 240 ps), and with it

@@ -484,6 +484,29 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - incremental, not reported
      - 0 router violations, LVS passed
      - 176,181
+   * - release-4 (bank)
+     - l3d_bank
+     - the bank's stages from commit 1dc5dd6 in the clone of release-4; bank-signoff-17 (recorded, OPEN: routing) and
+       bank-release-6 (FAIL: routing); the same figures as bank-eco-12 to the last digit. SRAM-pin slack 35.6 ps
+       into the SRAMs and 528.1 ps from rd_out
+     - +33.9 (extracted, func); +11.4 (capture)
+     - 0
+     - +5.9 (FF), +27.3 (SS)
+     - incremental, not reported
+     - 1 router violation, LVS clean
+     - 15,513
+   * - release-4 (top)
+     - l3d_slice
+     - the disabled-list mend (bcf80cc) from the RTL through routing and the ECO stage; slice-signoff-11 (recorded,
+       FAIL: slack; open: electrical, levels) and slice-release-5 (FAIL). Flat setup -121.7 ps on one broadcast
+       bit, hold +3.3 ps; clock arrivals 6 of 214 misses; MBIST, reset, scan shift, SRAM-pin slack, scan enable,
+       SLVT pass. The first top of the run (28fa81b) missed by 62.8 ps behind dis_ready and was not kept
+     - -20.2 (extracted, func; ring inputs)
+     - -0.385
+     - +10.0 (FF), +16.9 (SS)
+     - 0 in its own global route
+     - 0 router violations, LVS passed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -505,4 +528,6 @@ routed bank, bank-eco-1 to 14, with bank-signoff-9 to 12), slice-eco.rst (the EC
 slice-eco-2 to 7, slice-eco-7 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7),
 release-2.rst (a second ``make signoff RELEASE=1`` from a clean clone, over two sessions: both levels, the bank's
 sign-off, the project's checks and views; the top's verdicts never read), release-3.rst (``make signoff
-RELEASE=1`` from a clean clone in one session: both levels, the four sign-off runs, the project's checks; release 1.0).
+RELEASE=1`` from a clean clone in one session: both levels, the four sign-off runs, the project's checks; release 1.0),
+release-4.rst (the disabled-list mend laid out: the top rebuilt, the four sign-off runs, the project's checks and
+views).
