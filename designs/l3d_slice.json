@@ -62,6 +62,7 @@
       "+test=config",
       "+test=reset",
       "+test=list_full",
+      "+test=list_full_results",
       "+test=races +seed=2",
       "+test=history +seed=2"
     ]

@@ -594,6 +594,12 @@ own work, meet on one line or one resource. Line L is in bank ``L[2:0]``.
    * - READ or EVICT of a listed line
      - Served normally, status and counters included. The history ignores the
        result, so the line is never requested or listed again.
+   * - Corrected result of a handed-over line before it takes its slot
+     - A line is listed once it is in a slot. Until then its CORRECTED results
+       after the handshake enter the history as for any other line, and the
+       first allocates a new entry with count 1 and a repair. The entry is
+       freed, and its repair ended, when the line takes its slot. A line whose
+       handshake finds the list full never takes one, so the entry stays.
    * - FILL of a listed line
      - A FILL in the handshake cycle or before is written normally. A FILL in
        a later cycle, or in a cycle after a CFG_WRITE that listed the line, is

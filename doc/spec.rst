@@ -500,7 +500,13 @@ one soft error twice (Reference models, Decisions, 6).
 
 - A CORRECTED result on line L (demand READ or EVICT, scrub, repair or
   confirming read) is taken only when L is not listed, is not being listed in
-  that cycle, and MBIST is not running.
+  that cycle, and MBIST is not running. A line handed over on the disable
+  channel is listed once it is in a slot, so results of a line that waits for
+  its slot are taken.
+- The result of a maintenance READ is dropped when its line has been listed
+  since the READ was chosen. A READ whose sequence a handshake ended is
+  taken like a demand result, and a new entry from it is queued as a repair
+  of its own.
 - If L has an entry with written set, the count rises by one (it stops at 15)
   and written clears. A repair is queued if the count is still below the
   threshold. With threshold 0 no repair follows a counted error.
@@ -519,7 +525,9 @@ one soft error twice (Reference models, Decisions, 6).
   maintenance WRITE) sets written.
 - The disable handshake of L frees its entry. A configuration write that lists
   L frees L's entry one cycle after its ``req_q`` cycle, except the entry shown
-  on the disable channel, which its own handshake frees.
+  on the disable channel, which its own handshake frees. The placement of a
+  handed-over line frees the entries of L in the cycle after the placement,
+  with the results still in the update stage.
 - From the cycle after an MBIST start, results and write events are dropped
   until the test ends, those of FILLs still in flight at the start included
   (Reference models, Decisions, 7). This is safe because MBIST leaves every
@@ -549,9 +557,11 @@ as follows:
   pending repair, and a scrub ends.
 - After a repair's WRITE a confirming READ follows under the same rules. If it
   reads CORRECTED, that counts as a repeat, because written is set.
-- A listing of L ends the sequence, whether by handshake or by configuration
-  write (Reference models, Decisions, 1). A handshake acts from the cycle after
-  its handshake cycle, and a configuration write from its own ``req_q`` cycle.
+- A listing of L ends the sequence, whether by handshake, by placement or by
+  configuration write (Reference models, Decisions, 1). A handshake acts from
+  the cycle after its handshake cycle, a placement from the cycle after the
+  one that placed the line, and a configuration write from its own ``req_q``
+  cycle.
   A WRITE chosen up to that cycle is still performed and rewrites the line's
   own data, and none is chosen later.
 - A listing that meets an outstanding READ of the sequence keeps the buffer
@@ -608,12 +618,17 @@ channel).
   ``req_q`` (Reference models, Decisions, 8). A FILL on the port in the
   handshake cycle is therefore written normally, and one in the next cycle is
   stored poisoned.
-- A line still waiting for its slot counts as listed only while the list has
-  a free slot. A cycle with a FILL in ``req_q`` has no configuration write, so
-  a waiting line with a free slot is placed in that cycle, and one without is
-  dropped. A FILL of a line whose handshake finds the list full is therefore
-  written normally and not counted. The event and scrub lookups follow the
-  same rule.
+- For the steering check, a line still waiting for its slot counts as listed
+  only while the list has a free slot. A cycle with a FILL in ``req_q`` has no
+  configuration write, so a waiting line with a free slot is placed in that
+  cycle, and one without is dropped. A FILL of a line whose handshake finds the
+  list full is therefore written normally and not counted.
+- The event and scrub lookups see only the slots. A later configuration write
+  can still take the last free slot from a waiting line, so its results are
+  taken and the scrubber reads it. The placement, reported from a register in
+  the next cycle, then frees the line's new history entry and ends its
+  sequence. A demand result in the placement cycle or the next is dropped by
+  that report.
 - The scrubber skips listed lines, and the history ignores them, so a handshake
   never lists a line twice.
 
@@ -1333,6 +1348,11 @@ against its own model of this specification. It has one run for each plusarg
        behind the handshake is stored poisoned and counted only when the line
        is placed, and a corrected read whose result meets the dropped
        placement is counted in a new history entry
+   * - list_full_results
+     - corrected reads of the handed-over line whose results reach the
+       history while it waits for a slot that DLIST writes then take: each
+       leaves a new entry of count 1 with its repair, and a line that does
+       take its slot keeps no entry
 
 The slice delays the banks' reset behind its own, so the bank's reset rules
 (Bank partition, Reset) never show at the slice's ports. A small bench of the

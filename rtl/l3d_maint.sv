@@ -125,6 +125,7 @@ module l3d_maint (
   logic [1:0][1:0]              event_status_q;
   logic [1:0]                   event_listed;
   logic [7:0]                   sequence_listed;
+  logic [7:0]                   sequence_ended;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,7 +163,8 @@ module l3d_maint (
   logic                         request_ready;
   logic                         listing_valid;
   logic [10:0]                  listing_line;
-  logic                         listing_kept;
+  logic                         placed_valid;
+  logic [10:0]                  placed_line;
   logic                         config_listing_valid;
   logic                         config_listed_q;
   logic [10:0]                  config_listed_line_q;
@@ -190,7 +192,8 @@ module l3d_maint (
     .dis_ready(dis_ready),
     .listing_valid(listing_valid),
     .listing_line(listing_line),
-    .listing_kept(listing_kept),
+    .placed_valid(placed_valid),
+    .placed_line(placed_line),
     .list_write(list_write),
     .list_write_index(list_write_index),
     .list_write_valid(list_write_valid),
@@ -238,17 +241,19 @@ module l3d_maint (
     .event_line(event_line_q),
     .event_status(event_status_q),
     .event_listed(event_listed),
+    .event_ended(sequence_ended[event_line_q[1][2:0]]),
     .result_valid(result_valid),
     .result_bank(result_bank),
     .result_status(result_status),
     .result_keep(result_keep),
     .listing_valid(listing_valid),
     .listing_line(listing_line),
-    .listing_kept(listing_kept),
     .config_listing_valid(config_listing_valid),
     .config_listing_line(list_write_line),
     .config_listed_valid(config_listed_q),
     .config_listed_line(config_listed_line_q),
+    .placed_valid(placed_valid),
+    .placed_line(placed_line),
     .bank_idle(bank_idle),
     .started(|sequence_started),
     .offer_pending(offer_pending),
@@ -282,7 +287,7 @@ module l3d_maint (
     .interval(scrub_interval),
     .paused(paused),
     .listed(scrub_listed),
-    .listing(listing_valid | config_listing_valid),
+    .listing(listing_valid | config_listing_valid | placed_valid),
     .issue(issue_scrub),
     .line(scrub_line),
     .ready(scrub_ready),
@@ -323,13 +328,16 @@ module l3d_maint (
       .listing_line(listing_line),
       .config_listing_valid(config_listing_valid),
       .config_listing_line(list_write_line),
+      .placed_valid(placed_valid),
+      .placed_line(placed_line),
       .result_valid(result_valid & (result_bank == 3'(b))),
       .result_status(result_status),
       .result_keep(result_keep),
       .live(sequence_live[b]),
       .started(sequence_started[b]),
       .idle(bank_idle[b]),
-      .listed(sequence_listed[b])
+      .listed(sequence_listed[b]),
+      .ended(sequence_ended[b])
     );
   end
 

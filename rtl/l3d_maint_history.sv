@@ -13,6 +13,7 @@ module l3d_maint_history (
   input  logic [1:0][10:0]      event_line,
   input  logic [1:0][1:0]       event_status,
   input  logic [1:0]            event_listed,
+  input  logic                  event_ended,    // the maintenance READ's sequence has ended
 
   // maintenance READ result with the history's verdict, two cycles later
   output logic                  result_valid,
@@ -20,14 +21,15 @@ module l3d_maint_history (
   output logic [1:0]            result_status,
   output logic                  result_keep,    // the line keeps a pending repair
 
-  // listings that take effect at the end of this cycle, and the configuration listing of the last one
+  // listings that take effect at the end of this cycle, and those of the last one
   input  logic                  listing_valid,  // the shown request is handed over
   input  logic [10:0]           listing_line,
-  input  logic                  listing_kept,   // the handed-over line is not dropped in this cycle
   input  logic                  config_listing_valid,
   input  logic [10:0]           config_listing_line,
   input  logic                  config_listed_valid,
   input  logic [10:0]           config_listed_line,
+  input  logic                  placed_valid,   // the handed-over line took its slot
+  input  logic [10:0]           placed_line,
 
   // bank sequences
   input  logic [7:0]            bank_idle,
@@ -133,6 +135,7 @@ module l3d_maint_history (
   logic [1:0][10:0]             match_line_q;
   logic [1:0][1:0]              match_status_q;
   logic [1:0]                   match_listed_q;
+  logic                         match_ended_q;
   logic [1:0][ENTRIES-1:0]      match_q;
   logic [1:0][1:0]              follows_q;
   logic [1:0][ENTRIES-1:0]      target_q;       // entry each event of the last update went to
@@ -154,6 +157,7 @@ module l3d_maint_history (
       match_line_q <= '0;
       match_status_q <= '0;
       match_listed_q <= '0;
+      match_ended_q <= 1'b0;
       match_q <= '0;
       follows_q <= '0;
     end else begin
@@ -162,16 +166,19 @@ module l3d_maint_history (
       match_line_q <= event_line;
       match_status_q <= event_status;
       match_q <= match;
+      match_ended_q <= event_ended;
       follows_q <= follows;
       for (int k = 0; k < 2; k++) begin
-        match_listed_q[k] <= event_listed[k] | being_listed(event_line[k], listing_kept, listing_line, config_listing_valid, config_listing_line);
+        match_listed_q[k] <= event_listed[k] | (config_listing_valid & (config_listing_line == event_line[k])) | (placed_valid & (placed_line == event_line[k]));
       end
     end
   end
 
   // UPDATE STAGE
   // A configuration listing frees entries a cycle late, from a register, because the write arrives
-  // late in its cycle; an entry of the line made meanwhile is freed then.
+  // late in its cycle; an entry of the line made meanwhile is freed then. A placement is known a cycle
+  // late too, so it frees the entries of its line and drops the events still in this stage.
+  logic [1:0]                   listed;
   logic [1:0][ENTRIES-1:0]      hit;
   logic [1:0]                   corrected;
   logic [1:0]                   write;
@@ -181,8 +188,9 @@ module l3d_maint_history (
   logic                         maint_settled;
 
   for (genvar k = 0; k < 2; k++) begin : g_hit
+    assign listed[k] = match_listed_q[k] | (placed_valid & (placed_line == match_line_q[k]));
     assign hit[k] = ((match_q[k] & ~placed_q) | (follows_q[k][0] ? target_q[0] : '0) | (follows_q[k][1] ? target_q[1] : '0)) & valid_q & {ENTRIES{match_valid_q[k]}};
-    assign corrected[k] = match_valid_q[k] & ~match_write_q[k] & (match_status_q[k] == ST_CORRECTED) & ~match_listed_q[k];
+    assign corrected[k] = match_valid_q[k] & ~match_write_q[k] & (match_status_q[k] == ST_CORRECTED) & ~listed[k];
     assign write[k] = match_valid_q[k] & match_write_q[k];
     assign found[k] = |hit[k];
     assign allocate[k] = corrected[k] & ~found[k];
@@ -240,7 +248,7 @@ module l3d_maint_history (
       next_count[i] = (count_q[i] == 4'd15) ? count_q[i] : count_q[i] + 4'd1;
       over[i] = (threshold != 4'd0) & (next_count[i] >= threshold);
       repeat_hit[i] = ((hit[0][i] & corrected[0]) | (hit[1][i] & corrected[1])) & written_q[i];
-      freed[i] = valid_q[i] & ((listing_valid & shown_q[i]) | (config_listed_valid & ~shielded[i] & (line_q[i] == config_listed_line)));
+      freed[i] = valid_q[i] & ((listing_valid & shown_q[i]) | (config_listed_valid & ~shielded[i] & (line_q[i] == config_listed_line)) | (placed_valid & (line_q[i] == placed_line)));
       repair_after_event[i] = repair_q[i];
       requesting_after_event[i] = requesting_q[i];
       if (repeat_hit[i] & ~requesting_q[i]) begin
@@ -254,7 +262,7 @@ module l3d_maint_history (
   end
 
   // Every maintenance READ belongs to the sequence of its bank, which owns the repair of its line.
-  assign bound = (started ? started_select_q : '0) | ((maint_read & ~match_listed_q[1]) ? hit[1] : '0) | running_q;
+  assign bound = (started ? started_select_q : '0) | ((maint_read & ~listed[1] & ~match_ended_q) ? hit[1] : '0) | running_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,7 +299,7 @@ module l3d_maint_history (
           written_q[i] <= 1'b0;
           repair_q[i] <= ~allocate_requesting;
           requesting_q[i] <= allocate_requesting;
-          running_q[i] <= victim_1[i] & ~allocate_requesting;
+          running_q[i] <= victim_1[i] & ~allocate_requesting & ~match_ended_q;
         end else if (freed[i]) begin
           valid_q[i] <= 1'b0;
           count_q[i] <= '0;
@@ -336,7 +344,7 @@ module l3d_maint_history (
       result_valid_q <= maint_read;
       result_bank_q <= match_line_q[1][2:0];
       result_status_q <= match_status_q[1];
-      result_keep_q <= ~match_listed_q[1] & ((|(hit[1] & repair_after_event)) | (placed[1] & ~allocate_requesting));
+      result_keep_q <= ~listed[1] & ((|(hit[1] & repair_after_event)) | (placed[1] & ~allocate_requesting));
     end
   end
 
@@ -376,7 +384,7 @@ module l3d_maint_history (
   assign offer_line = line_of(offer_select_q, line_q);
   assign offer_pending = offer_valid_q;
   assign offer_valid = offer_valid_q & (|(offer_select_q & valid_q & repair_q & ~running_q));
-  assign offer_listing = being_listed(offer_line, listing_valid, listing_line, config_listing_valid, config_listing_line) | (config_listed_valid & (config_listed_line == offer_line));
+  assign offer_listing = being_listed(offer_line, listing_valid, listing_line, config_listing_valid, config_listing_line) | (config_listed_valid & (config_listed_line == offer_line)) | (placed_valid & (placed_line == offer_line));
 
   // DISABLE REQUEST
   // The line is registered with its entry. A requesting entry is never replaced at the next edge,

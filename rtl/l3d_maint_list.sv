@@ -16,7 +16,10 @@ module l3d_maint_list (
   // line listed by the last handshake, in effect from the end of this cycle
   output logic                  listing_valid,
   output logic [10:0]           listing_line,
-  output logic                  listing_kept,   // and a slot is free for it, so it is not dropped now
+
+  // handshake line placed in its slot at the last edge
+  output logic                  placed_valid,
+  output logic [10:0]           placed_line,
 
   // configuration write, and the listing it made at the last edge
   input  logic                  list_write,
@@ -52,6 +55,7 @@ module l3d_maint_list (
   logic                         has_free_q;
   logic [ENTRIES-1:0]           first_free_q;
   logic                         full_event_q;
+  logic                         placed_q;
 
   // CONFIGURATION WRITE
   logic [ENTRIES-1:0]           write_select;
@@ -67,12 +71,11 @@ module l3d_maint_list (
   assign config_listing = list_write & list_write_valid;
 
   // LOOKUPS
-  // A line handed over but not yet in a slot counts as listed from the cycle after the handshake
-  // cycle, and a handshake line of this cycle already counts for the event and scrub lookups. Both
-  // start from registers; their users add the listings of this cycle themselves. A waiting line
-  // counts only while a slot is free, since with none its placement is dropped in this cycle. A cycle
-  // with a FILL in req_q has no configuration write, and a waiting line with a free slot is placed in
-  // it, so the FILL's lookup is exact.
+  // A line handed over but not yet in a slot counts as listed for a FILL from the cycle after the
+  // handshake cycle, while a slot is free. A cycle with a FILL in req_q has no configuration write,
+  // and a waiting line with a free slot is placed in it, so the FILL's lookup is exact. Results and
+  // the scrubber see only the slots, because a configuration write can still take the last free slot
+  // from a waiting line; its placement is reported a cycle later instead.
   logic [ENTRIES-1:0]           req_match;
   logic [ENTRIES-1:0]           event_match;
   logic [ENTRIES-1:0]           scrub_match;
@@ -86,8 +89,8 @@ module l3d_maint_list (
   end
 
   assign req_listed = (|req_match) | (holding_q & has_free_q & (dis_line_q == req_line));
-  assign event_listed = (|event_match) | ((add_pending_q | holding_q) & has_free_q & (dis_line_q == event_line));
-  assign scrub_listed = (|scrub_match) | ((add_pending_q | holding_q) & has_free_q & (dis_line_q == scrub_line));
+  assign event_listed = |event_match;
+  assign scrub_listed = |scrub_match;
 
   // FREE SLOT
   // The lowest free slot is found a cycle ahead. The handshake takes the lowest slot free in its own
@@ -128,10 +131,12 @@ module l3d_maint_list (
       has_free_q <= 1'b0;
       first_free_q <= '0;
       full_event_q <= 1'b0;
+      placed_q <= 1'b0;
     end else begin
       add_pending_q <= handshake;
       holding_q <= placing & ~duplicate & ~add & ~dropped;
       add_done_q <= placing;
+      placed_q <= add;
       has_free_q <= ~(&taken_next);
       first_free_q <= dis_valid_q ? (~valid_q & (valid_q + 1'b1)) : (~taken_next & (taken_next + 1'b1));
       full_event_q <= dropped | (~dis_valid_q & ~placing & request_valid & ~has_free_q);
@@ -173,8 +178,9 @@ module l3d_maint_list (
   assign dis_valid = dis_valid_q;
   assign dis_line = dis_line_q;
   assign listing_valid = add_pending_q;
-  assign listing_kept = add_pending_q & has_free_q;
   assign listing_line = dis_line_q;
+  assign placed_valid = placed_q;
+  assign placed_line = dis_line_q;
   assign list_valid = valid_q;
   assign list_line = line_q;
   assign list_full_event = full_event_q;

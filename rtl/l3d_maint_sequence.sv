@@ -29,6 +29,8 @@ module l3d_maint_sequence #(
   input  logic [10:0]           listing_line,
   input  logic                  config_listing_valid,
   input  logic [10:0]           config_listing_line,
+  input  logic                  placed_valid,
+  input  logic [10:0]           placed_line,
 
   // READ result, and whether the history keeps a repair of the line
   input  logic                  result_valid,
@@ -38,7 +40,8 @@ module l3d_maint_sequence #(
 
   output logic                  started,             // a new repair was issued in the last cycle
   output logic                  idle,
-  output logic                  listed               // line listed since its READ was chosen, up to the last edge
+  output logic                  listed,              // line put in a slot since its READ was chosen, up to the last edge
+  output logic                  ended                // and listed or handed over
 );
 
   import l3d_pkg::*;
@@ -58,7 +61,8 @@ module l3d_maint_sequence #(
   logic                         repair_hold;
   logic [7:0]                   set_q;
   logic                         stale_q;             // FILL or EVICT of the line since the READ
-  logic                         listed_q;            // line listed since the READ was chosen
+  logic                         listed_q;            // line listed or handed over since the READ was chosen
+  logic                         slotted_q;           // line put in a slot since the READ was chosen
 
   logic                         candidate_valid_q;
   logic                         candidate_sequence_q;
@@ -71,16 +75,20 @@ module l3d_maint_sequence #(
 
   // GUARD
   // A listing reaches the state machine a cycle late through listing_hit_q, and in that cycle the
-  // candidate register is masked, so no op of the line is chosen after its listing took effect.
+  // candidate register is masked, so no op of the line is chosen after its listing took effect. The
+  // handshake ends the sequence, but its result counts unless the line has taken a slot, since a
+  // configuration write can still leave the handed-over line without one.
   logic                         demand_hit;
   logic [7:0]                   watched_set;
+  logic                         slot_hit;
   logic                         listing_hit;
   logic                         stale;
 
   // An idle bank watches the line of its candidate.
   assign watched_set = (state_q == IDLE) ? candidate_set_q : set_q;
   assign demand_hit = demand_valid & (demand_set == set_q);
-  assign listing_hit = (listing_valid & (listing_line == {watched_set, BANK})) | (config_listing_valid & (config_listing_line == {watched_set, BANK}));
+  assign slot_hit = (config_listing_valid & (config_listing_line == {watched_set, BANK})) | (placed_valid & (placed_line == {watched_set, BANK}));
+  assign listing_hit = slot_hit | (listing_valid & (listing_line == {watched_set, BANK}));
   assign stale = stale_q | demand_hit;
 
   // NEXT STATE WITHOUT AN ISSUE
@@ -153,6 +161,7 @@ module l3d_maint_sequence #(
       set_q <= '0;
       stale_q <= 1'b0;
       listed_q <= 1'b0;
+      slotted_q <= 1'b0;
       listing_hit_q <= 1'b0;
       started_q <= 1'b0;
     end else begin
@@ -168,9 +177,11 @@ module l3d_maint_sequence #(
       if (issue & (state_q != WRITE_READY)) begin
         stale_q <= 1'b0;
         listed_q <= listing_hit;
+        slotted_q <= slot_hit;
       end else begin
         stale_q <= stale;
         listed_q <= listed_q | listing_hit;
+        slotted_q <= slotted_q | slot_hit;
       end
     end
   end
@@ -226,6 +237,7 @@ module l3d_maint_sequence #(
   assign candidate_set = candidate_set_q;
   assign started = started_q;
   assign idle = state_q == IDLE;
-  assign listed = listed_q;
+  assign listed = slotted_q;
+  assign ended = listed_q;
 
 endmodule

@@ -1807,6 +1807,144 @@ package l3d_tb_tests_pkg;
       check_counters();
     endtask
 
+    // A handshake that finds the list full (slot -1) lists nothing, so the corrected reads of its line
+    // count again. The first one after the handshake allocates an entry of count 1, and its repair
+    // rewrites the line before the history is read; the line is read only after that check, because a
+    // later corrected read would allocate the entry that the check looks for. A line that takes its
+    // slot is listed from then on: the placement frees an entry made while the line waited and drops a
+    // result that meets it, so no entry is left and no repair writes back.
+    task finish_result_meeting(string name, int line, longint read_cycle, int lead, int slot);
+      int errors_before;
+      if (meeting_handshake - read_cycle != lead) begin
+        board.fail(cycle, $sformatf("bench: %s: read in cycle %0d, %0d cycles before the handshake, expected %0d",
+                                    name, read_cycle, meeting_handshake - read_cycle, lead));
+      end
+      if (slot < 0) idle(80);
+      else wait_quiet();
+      errors_before = board.errors;
+      check_history(line, (slot < 0) ? 1 : 0, (slot < 0) ? 1 : 0, 0, 0);
+      if (board.errors != errors_before) begin
+        board.fail(cycle, $sformatf("%s: the corrected read of line 0x%03h in cycle %0d, %0d cycles before the handshake, %s",
+                                    name, line, read_cycle, lead,
+                                    (slot < 0) ? "left no history entry of count 1" : $sformatf("left a history entry after the line took slot %0d", slot)));
+      end
+      if (slot < 0) send_read_repaired(line);
+      else send_read_unrepaired(line);
+      finish_meeting(name, line, slot, 1'b0, slot < 0);
+    endtask
+
+    // The results at risk are those that reach the history while the handshake line waits for its
+    // slot, from reads EVENT_DELAY + 1 cycles ahead of the handshake and, when the line waits twice,
+    // EVENT_DELAY cycles ahead.
+    task test_list_full_results();
+      int line;
+      longint read_cycle;
+      ready_mode = READY_MANUAL;
+      port.dis_ready = 1'b0;
+      power_on_reset();
+      line = MEETING_FIRST_LINE;
+
+      // Control: a write in the cycle before the handshake cycle takes the only free slot
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY - 1);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      idle(1);
+      hand_over();
+      idle(1);
+      port.dis_ready = 1'b0;
+      finish_result_meeting("write before the handshake cycle", line, read_cycle, EVENT_DELAY + 1, -1);
+      line += 9;
+
+      // A write in the handshake cycle takes the only free slot
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_ONLY, listing(MEETING_TAKER_HIGH));
+      hand_over();
+      idle(1);
+      port.dis_ready = 1'b0;
+      finish_result_meeting("write in the handshake cycle", line, read_cycle, EVENT_DELAY + 1, -1);
+      line += 9;
+
+      // Writes in the cycle before and in the handshake cycle take both free slots
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY - 1);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      send_cfg_write(REG_DLIST + MEETING_SLOT_HIGH, listing(MEETING_TAKER_HIGH));
+      hand_over();
+      idle(1);
+      port.dis_ready = 1'b0;
+      finish_result_meeting("writes before and in the handshake cycle", line, read_cycle, EVENT_DELAY + 1, -1);
+      line += 9;
+
+      // Writes in the handshake cycle and the next take both free slots. At 8 lanes a second read of
+      // the same error follows in the next cycle and must not count. Below 8 lanes two reads cannot be
+      // adjacent, so the next case covers the later cycle alone.
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      if (LANES == 8) send_read_unrepaired(line);
+      idle((LANES == 8) ? EVENT_DELAY - 1 : EVENT_DELAY);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      send_cfg_write(REG_DLIST + MEETING_SLOT_HIGH, listing(MEETING_TAKER_HIGH));
+      port.dis_ready = 1'b0;
+      finish_result_meeting("writes in and after the handshake cycle", line, read_cycle, EVENT_DELAY + 1, -1);
+      line += 9;
+
+      // The same writes with one read a cycle later, whose result meets the second wait
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY - 1);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      send_cfg_write(REG_DLIST + MEETING_SLOT_HIGH, listing(MEETING_TAKER_HIGH));
+      port.dis_ready = 1'b0;
+      finish_result_meeting("writes in and after the handshake cycle, later read", line, read_cycle, EVENT_DELAY, -1);
+      line += 9;
+
+      // A write in the handshake cycle takes the low slot, and the line takes the high slot a cycle late
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      idle(1);
+      port.dis_ready = 1'b0;
+      finish_result_meeting("high slot a cycle late", line, read_cycle, EVENT_DELAY + 1, MEETING_SLOT_HIGH);
+      line += 9;
+
+      // The same with the read a cycle later, whose result meets the placement
+      start_meeting(line, '{MEETING_SLOT_LOW, MEETING_SLOT_HIGH});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY - 1);
+      send_cfg_write(REG_DLIST + MEETING_SLOT_LOW, listing(MEETING_TAKER_LOW));
+      hand_over();
+      idle(1);
+      port.dis_ready = 1'b0;
+      finish_result_meeting("high slot a cycle late, later read", line, read_cycle, EVENT_DELAY, MEETING_SLOT_HIGH);
+      line += 9;
+
+      // No write: the line takes the only free slot in the cycle after the handshake cycle
+      start_meeting(line, '{MEETING_SLOT_ONLY});
+      send_read_unrepaired(line);
+      read_cycle = last_drive_cycle;
+      idle(EVENT_DELAY + 1);
+      hand_over();
+      idle(1);
+      port.dis_ready = 1'b0;
+      finish_result_meeting("only slot, no write", line, read_cycle, EVENT_DELAY + 1, MEETING_SLOT_ONLY);
+      check_counters();
+    endtask
+
     // Scrub reads counted over a window: never more than one every interval + 1 cycles, and with
     // idle banks at least a quarter of that, since the scrubber waits only for a busy bank.
     task scrub_rate(bit [63:0] control, int window, int expected);
@@ -2140,6 +2278,7 @@ package l3d_tb_tests_pkg;
         "config": test_config();
         "reset": test_reset();
         "list_full": test_list_full();
+        "list_full_results": test_list_full_results();
         default: board.fail(0, $sformatf("unknown test '%s'", test_name));
       endcase
       wait_quiet();
