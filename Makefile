@@ -195,14 +195,16 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/3_place.odb $(BANK_VIEWS)
 slice-route: $(SLICE_RESULTS)/6_final.odb
 
 # The top is routed against the views of the bank as routed, and its ECO reads those of the final bank.
-# The ECO leaves the bank's clock tree and pins as they were.
+# The ECO leaves the bank's clock tree and pins as they were. Its setup margin of 5 ps covers the
+# reference register of the port budgets, which the stage picks with both corners loaded and sign-off
+# with one: on release-4's top the two stood 1.7 ps apart at SS.
 $(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
 	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
 	$(call eco_inputs,$(SLICE_ECO),$(SLICE_RESULTS))
 	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl L3D_ECO_HOLD_KEEP=20 \
 	L3D_ECO_CLOCK_SINK_UM=25 \
 	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
-	L3D_ECO_SETUP_MARGIN=0 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
+	L3D_ECO_SETUP_MARGIN=5 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(SLICE_ECO),$(SLICE_ECO_ORFS))
 

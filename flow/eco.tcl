@@ -7,6 +7,18 @@ proc eco_log {text} {
   puts [format "ECO %5d s: %s" [expr {[clock seconds] - $::start}] $text]
 }
 
+# PARASITICS
+# The repairs read the routed level's own extraction at both corners. It is read ahead of the
+# constraints, whose port budgets count from the register at the mean clock arrival: picked from
+# arrivals without wires, that register sat 21.2 ps early at SS on the extracted top, and the stage
+# read ring inputs at +1.0 ps that sign-off timed at -20.2 ps (release-4).
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
+  }
+}
+read_extraction
+
 # CONSTRAINTS
 # The level's flow constraints, with the port budgets measured against the built tree.
 set ::clock_tree_built 1
@@ -14,15 +26,6 @@ source $::env(L3D_ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
-
-# PARASITICS
-# The repairs read the routed level's own extraction at both corners.
-proc read_extraction {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
-  }
-}
-read_extraction
 
 proc eco_report {label} {
   eco_log [format "%s: setup %.1f ps (TNS %.1f ns, %d endpoints), hold %.1f ps (%d endpoints), %d slew, %d capacitance violations" \

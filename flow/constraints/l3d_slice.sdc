@@ -65,6 +65,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The banks' timing views give their input pins no slew limit, and their setup arcs take no account
+# of the input slew. A broadcast net into four banks reached 1,437 ps at a bank pin, whose input
+# buffer then took 167.5 ps against the view's 88 ps (release-4, flat timing -121.7 ps). The
+# library's own limit of 320 ps is set for every pin, bank pins included.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
