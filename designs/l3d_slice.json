@@ -62,7 +62,6 @@
       "+test=config",
       "+test=reset",
       "+test=list_full",
-      "+test=list_full_results",
       "+test=races +seed=2",
       "+test=history +seed=2"
     ]

@@ -1347,12 +1347,10 @@ against its own model of this specification. It has one run for each plusarg
        late, or the handshake adds nothing and sets ``list_full``, a FILL
        behind the handshake is stored poisoned and counted only when the line
        is placed, and a corrected read whose result meets the dropped
-       placement is counted in a new history entry
-   * - list_full_results
-     - corrected reads of the handed-over line whose results reach the
-       history while it waits for a slot that DLIST writes then take: each
-       leaves a new entry of count 1 with its repair, and a line that does
-       take its slot keeps no entry
+       placement is counted in a new history entry; corrected reads of the
+       handed-over line whose results reach the history while it waits for a
+       slot that DLIST writes then take each leave a new entry of count 1 with
+       its repair, and a line that does take its slot keeps no entry
 
 The slice delays the banks' reset behind its own, so the bank's reset rules
 (Bank partition, Reset) never show at the slice's ports. A small bench of the

@@ -31,7 +31,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
 
 # RUNS
 failed=0
-for test in races history ecc workload reset config mbist list_full list_full_results; do
+for test in races history ecc workload reset config mbist list_full; do
   log="$build/$test.log"
   status=0
   timeout 300 "$build/obj/l3d_slice_tb" +verilator+quiet "+test=$test" +period_ns=1.0 > "$log" 2>&1 || status=$?

@@ -2277,8 +2277,12 @@ package l3d_tb_tests_pkg;
         "races": test_races();
         "config": test_config();
         "reset": test_reset();
-        "list_full": test_list_full();
-        "list_full_results": test_list_full_results();
+        "list_full": begin
+          test_list_full();
+          wait_quiet();
+          reset_assert();
+          test_list_full_results();
+        end
         default: board.fail(0, $sformatf("unknown test '%s'", test_name));
       endcase
       wait_quiet();
