@@ -20,6 +20,8 @@ package l3d_tb_tests_pkg;
   // held-back write-back needs its scrub READ sent before the scrubber is turned off.
   localparam int SCRUB_FIRST_ISSUE = 2;
   localparam int SCRUB_PERIOD = 4;
+  // A listing this many cycles after a scrub READ comes well after its write-back on an idle bank.
+  localparam int SCRUB_LATE_LISTING = 24;
   // Gaps in a stream of demand reads that let a repair's READ and then its WRITE into a held bank
   localparam int HOLD_FIRST_GAP = 12;
   localparam int HOLD_SECOND_GAP = 30;
@@ -1411,6 +1413,38 @@ package l3d_tb_tests_pkg;
       idle(1);
     endtask
 
+    // CFG_WRITE listing a line offset cycles after its scrub READ, from reset on idle banks
+    // No write-back may be chosen after the listing's req_q cycle, and none can be chosen before the
+    // READ's status arrives EVENT_DELAY cycles after the READ, so below that offset the line keeps its
+    // double error. At offset 0 the READ is chosen in the listing's req_q cycle.
+    task scrub_listing_uncorrectable(int line, int offset, bit written_back);
+      int position;
+      bit [63:0] value;
+      quick_reset();
+      position = $urandom_range(567);
+      inject(position, position + 8);
+      send_fill(line, random_line());
+      send_cfg_write(REG_CTRL, 64'h201);
+      idle(SCRUB_FIRST_ISSUE + SCRUB_PERIOD * line + offset);
+      send_cfg_write(REG_DLIST, listing(line));
+      idle(30);
+      send_cfg_write(REG_CTRL, 64'h200);
+
+      // Outcome
+      if (written_back) send_read_repaired(line);
+      else send_read_unrepaired(line);
+      wait_quiet();
+      read_cfg(REG_CNT_POISONED, value);
+      if (value != 64'(written_back)) begin
+        board.fail(cycle, $sformatf("line 0x%03h listed %0d cycles after its uncorrectable scrub READ: CNT_POISONED %0d, so %s",
+                                    line, offset, value, written_back ? "its write-back did not happen" : "a write-back followed the listing"));
+      end
+      check_cfg(REG_CNT_UNCORR, 64'(!written_back));
+      check_cfg(REG_FIRST_UNCORR, {1'b1, 52'd0, 11'(line)});
+      check_history(line, 0, 0, 0, 0);
+      check_slot(0);
+    endtask
+
     // Sequences of every bank against the scrubber, listings, FILLs and one another, each from reset
     task races_maintenance();
       int line;
@@ -1490,6 +1524,14 @@ package l3d_tb_tests_pkg;
           send_cfg_write(REG_CTRL, 64'h200);
           check_history(line, 0, 0, 0, 0);
         end
+      end
+
+      // A listing of an uncorrectable line in any cycle from two before its scrub READ until the READ's
+      // status arrives leaves the line as stored, and one long after the READ finds it poisoned.
+      fill_range(0, 16);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int offset = -2; offset < EVENT_DELAY; offset++) scrub_listing_uncorrectable(line_in(bank, 1), offset, 1'b0);
+        scrub_listing_uncorrectable(line_in(bank, 1), SCRUB_LATE_LISTING, 1'b1);
       end
       quick_reset();
 
