@@ -627,8 +627,8 @@ channel).
   can still take the last free slot from a waiting line, so its results are
   taken and the scrubber reads it. The placement, reported from a register in
   the next cycle, then frees the line's new history entry and ends its
-  sequence. A demand result in the placement cycle or the next is dropped by
-  that report.
+  sequence. A result that reaches the history in the placement cycle is
+  dropped by that report.
 - The scrubber skips listed lines, and the history ignores them, so a handshake
   never lists a line twice.
 
