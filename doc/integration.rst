@@ -11,7 +11,7 @@ that places, clocks, powers and tests it. What is seen at the ports is
 specified in the interface document (nukupuu-l3d interface), and the design
 itself in the specification (nukupuu-l3d specification).
 
-The figures below come from the release run (release-4: ``make signoff
+The figures below come from the release run (release-5: ``make signoff
 RELEASE=1`` in a clean clone), both levels routed in it, and the clock
 figures from ``make views`` on those databases. The design is not
 signed off, and its open misses are listed in signoff/pending.
@@ -99,7 +99,7 @@ build/views/l3d_slice_ring_pins.tsv, one row per bit (bit, ``ring_in``
 height, ``ring_out`` height, layer, heights in um), and the script that
 writes it, scripts/ring_pin_order.py, fails when a bit breaks the rule. It is
 first run on tests/cases/ring_pins_offset.def, in which one bit is out of
-line, and must reject it. On the release run (release-4) all 288 bits pass,
+line, and must reject it. On the release run (release-5) all 288 bits pass,
 from 160.848 to 215.952 um on M6.
 
 Clock
@@ -123,7 +123,7 @@ top's netlist with the bank's netlist in all eight instances and the
 extracted parasitics of both, with no derate. The figures are the arrival of
 the rising edge at each register clock pin, in ps from ``clk``
 (build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, written
-by ``make views`` on the databases of the release run, release-4).
+by ``make views`` on the databases of the release run, release-5).
 
 .. list-table::
    :header-rows: 1
@@ -136,53 +136,52 @@ by ``make views`` on the databases of the release run, release-4).
      - FF earliest to latest
      - FF mean
    * - Top registers
-     - 4,335
-     - 639.3 to 694.8
-     - 666.0
-     - 378.2 to 439.4
-     - 408.7
+     - 4,345
+     - 633.2 to 763.5
+     - 676.5
+     - 382.4 to 480.1
+     - 415.3
    * - Bank registers, all eight banks
      - 18,144
-     - 606.3 to 673.5
-     - 635.8
-     - 378.7 to 437.5
-     - 404.2
+     - 616.7 to 678.4
+     - 641.9
+     - 387.6 to 442.1
+     - 409.8
    * - SRAM clock pins
      - 72
-     - 605.7 to 668.1
-     - 637.6
-     - 396.7 to 463.5
-     - 427.5
+     - 616.0 to 673.0
+     - 643.7
+     - 405.6 to 468.1
+     - 432.9
    * - Every sink
-     - 22,551
-     - 605.7 to 694.8
-     - 641.6
-     - 378.2 to 463.5
-     - 405.2
+     - 22,561
+     - 616.0 to 763.5
+     - 648.6
+     - 382.4 to 480.1
+     - 410.9
 
-The skew across every sink is 89.2 ps at SS and 85.3 ps at FF. Within the
-top's registers it is 55.5 ps at SS and 61.3 ps at FF, and within one bank
+The skew across every sink is 147.6 ps at SS and 97.7 ps at FF. Within the
+top's registers it is 130.3 ps at SS and 97.7 ps at FF, and within one bank
 41.3 ps at SS and 37.3 ps at FF. The rest is between the levels: each bank's
-registers run ahead of the top's by 16.0 ps (``u_bank0``) to 41.9 ps
-(``u_bank7``) in the mean at SS; at FF they range from 7.5 ps behind the
-top's mean (``u_bank0``) to 14.1 ps ahead of it (``u_bank7``).
-The bank clock pins are reached at 374.8 to 396.3 ps at SS and 236.9 to
-256.2 ps at FF, measured at the first cells inside the banks. This skew costs
+registers run ahead of the top's by 21.6 ps (``u_bank0``) to 42.1 ps
+(``u_bank7``) in the mean at SS; at FF they range from 5.4 ps behind the
+top's mean (``u_bank0``) to 11.8 ps ahead of it (``u_bank7``).
+The bank clock pins are reached at 385.0 to 401.1 ps at SS and 245.7 to
+260.8 ps at FF, measured at the first cells inside the banks. This skew costs
 setup in capture and hold at the crossings into and out of the banks in flat
-timing, and it is open. In release-4 flat timing misses setup by 121.7 ps at
-SS on one broadcast bit (``u_steer/bank_cmd_data[155]`` into ``u_bank7``,
-``u_bank3`` and ``u_bank2``), a miss that the top's own timing against the
-bank's views does not show and that has not been traced; hold is met, +3.3 ps
-at FF. Every port but the banks' scan chains is
+timing, and it is open. In release-5 flat timing misses setup by 5.5 ps at SS
+in capture on one path (``u_mbist/bist_mode`` into ``u_bank7/data_q[13]``)
+and meets it in func and mbist (+1.5 ps); hold is met, +3.3 ps at FF.
+Every port but the banks' scan chains is
 registered at the top, so the chip meets this skew only at ``scan_in[35:4]``
 and ``scan_out[35:4]``, in shift at 10 ns.
 
 The top's Liberty views carry a minimum and a maximum clock tree path at
-``clk`` (259.9 and 587.8 ps at SS, rising). The minimum is taken at the earliest bank
+``clk`` (270.8 and 657.1 ps at SS, rising). The minimum is taken at the earliest bank
 clock pin and leaves out the bank's own insertion. Both come from the top
 timed with the banks' Liberty views. The clock arrival check compares that
-timing with flat timing: on release-4 the two differ by 15.9 ps on the bank
-registers and 19.4 ps on the SRAMs at SS, against the 10 ps it allows, and the
+timing with flat timing: on release-5 the two differ by 16.1 ps on the bank
+registers and 19.6 ps on the SRAMs at SS, against the 10 ps it allows, and the
 difference has not been traced. The chip's tree should be balanced against the
 flat figures above.
 
@@ -267,7 +266,7 @@ Scan is full, with 36 chains: four at the top and four in each bank. Chain
 4 + 4b + c runs from ``scan_in[4+4b+c]`` through chain c of ``u_bank<b>`` to
 ``scan_out[4+4b+c]``. Each chain is stitched by the placement of its flops,
 so its order follows the layout, not the RTL. The map below is from the scan
-shift check on the routed netlists of the release run (release-4), which
+shift check on the routed netlists of the release run (release-5), which
 traces every chain in the database and shifts a random pattern through all
 36 of them.
 
@@ -282,28 +281,28 @@ traces every chain in the database and shifts a random pattern through all
      - First and last flop
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,083
-     - inverted
-     - ``u_maint/u_list/list_line[258]`` to
-       ``u_steer/bank_cmd_data[59]``
+     - 1,086
+     - true
+     - ``u_maint/u_list/first_free_q[15]`` to
+       ``u_return/ret_data[64]``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,084
+     - 1,086
      - true
-     - ``u_maint/g_bank[2].u_sequence/candidate_set[5]`` to
-       ``u_steer/data_q[241]``
+     - ``u_steer/stage_line_q[0][42]`` to
+       ``u_return/ret_data[235]``
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,084
+     - 1,086
      - true
-     - ``u_maint/u_list/list_line[227]`` to
-       ``u_steer/data_q[240]``
+     - ``u_maint/g_bank[6].u_sequence/candidate_set[7]`` to
+       ``u_steer/bank_cmd_data[227]``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 1,084
-     - true
-     - ``u_maint/u_history/history_count[48]`` to
-       ``u_steer/data_q[388]``
+     - 1,087
+     - inverted
+     - ``u_maint/u_history/history_line[50]`` to
+       ``u_steer/data_q[389]``
    * - 4 + 4b
      - ``scan_in[4+4b]``, ``scan_out[4+4b]``
      - 567
@@ -366,13 +365,13 @@ set by a configuration packet, so a tester reaches MBIST through the request
 port alone. In the at-speed modes ``scan_in`` must be held steady, because the
 timing of the slice assumes it.
 
-``scan_en`` reaches 4,350 SE pins at the top and 2,272 in each bank through a
+``scan_en`` reaches 4,360 SE pins at the top and 2,272 in each bank through a
 buffer tree. Timed in shift with its case analysis lifted, flat with the eight
-banks and extracted parasitics (release-4, ``make scan-enable``), it must be
-stable from 835.5 ps before a rising edge of ``clk`` at the slice's pin to
-324.4 ps after it at SS, and from 521.2 ps before to 229.2 ps after at FF. Within the
+banks and extracted parasitics (release-5, ``make scan-enable``), it must be
+stable from 732.4 ps before a rising edge of ``clk`` at the slice's pin to
+430.3 ps after it at SS, and from 485.7 ps before to 278.1 ps after at FF. Within the
 shift budgets (a change from the mean clock arrival to 4.0 ns after it)
-the setup slack is 4,474 ps and the hold slack 284 ps at SS. A tester that
+the setup slack at the SE pins is 4,572.8 ps and the hold slack 178.7 ps at SS. A tester that
 switches between shift and capture must give ``scan_en`` at least the settle
 time before the first edge in the new mode.
 
@@ -432,23 +431,23 @@ the levels, because their drops add.
    * - Bank
      - 1.0%
      - its M5 supply pins
-     - 0.37% on VDD, 0.29% on VSS (release-4, bank-signoff-17)
+     - 0.37% on VDD, 0.29% on VSS (release-5, bank-signoff-18)
    * - Top
      - 1.5%
      - the M9 feed points
-     - 0.83% on VDD, 0.71% on VSS at the feed points (release-4,
-       slice-signoff-11)
+     - 0.80% on VDD, 0.70% on VSS at the feed points (release-5,
+       slice-signoff-12)
    * - Sum
      - 2.5%
      -
      -
 
-Both levels meet their shares. The top's worst drop is 5.2 mV on VDD and 4.5 mV
-on VSS (release-4).
+Both levels meet their shares. The top's worst drop is 5.0 mV on VDD and 4.4 mV
+on VSS (release-5).
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
-with extracted parasitics, is 497.4 mW (release-4, slice-signoff-11), of which
-each bank counts 59.04 mW (bank-signoff-17). Each bank's figure holds 31.5 mW for its
+with extracted parasitics, is 498.5 mW (release-5, slice-signoff-12), of which
+each bank counts 59.04 mW (bank-signoff-18). Each bank's figure holds 31.5 mW for its
 nine SRAMs at 3.5 mW each, so 252 mW of the slice's power is the SRAMs' share.
 
 Views
@@ -512,9 +511,9 @@ estimates:
 
 - SRAM-pin setup slack in ``func`` and ``capture`` at SS against the 25 ps
   asked for: 35.6 ps into the SRAM inputs and 528.1 ps from ``rd_out`` into
-  ``rd_q`` in the routed bank, 40.7 and 533.9 ps flat (release-4,
+  ``rd_q`` in the routed bank, 40.7 and 534.0 ps flat (release-5,
   ``make sram-pins``)
-- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 497.4 mW, and every
+- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 498.5 mW, and every
   IR drop figure above, since each includes it
 - the SRAM timing at SS and FF, where the typical view serves both corners
   with a 10% derate (clock to output 218 ps, timed as 240 ps), and with it

@@ -507,6 +507,29 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0 in its own global route
      - 0 router violations, LVS passed
      - 176,181
+   * - release-5 (bank)
+     - l3d_bank
+     - the bank's two ECO rounds run again with the extraction read before the constraints (f7f9973), which rebuilt
+       bank-eco-12 to the byte; bank-signoff-18 (recorded, OPEN: routing) and bank-release-7 (FAIL: routing)
+     - +33.9 (extracted, func); +11.4 (capture)
+     - 0
+     - +5.9 (FF), +27.3 (SS)
+     - incremental, not reported
+     - 1 router violation, LVS clean
+     - 15,513
+   * - release-5 (top)
+     - l3d_slice
+     - the history mend (4cee0dd) and the top's 320 ps slew limit on every pin and ECO order (f7f9973) from the RTL
+       through routing and the ECO stage; slice-signoff-12 (recorded) and slice-release-6, both FAIL: slack on the
+       stale pending row, electrical on ret_data[510] at TT and FF; slack PASS and electrical OPEN with the pending rows of
+       566cba9). Flat setup -5.5 ps in capture, +1.5 ps in func; hold +3.3 ps; clock arrivals 8 of 214 misses;
+       MBIST, reset, scan shift, SRAM-pin slack, scan enable, SLVT pass
+     - +14.5 (extracted, func)
+     - 0
+     - +11.6 (FF), +10.5 (SS)
+     - 0 in its own global route
+     - 0 router violations, LVS passed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -530,4 +553,5 @@ release-2.rst (a second ``make signoff RELEASE=1`` from a clean clone, over two 
 sign-off, the project's checks and views; the top's verdicts never read), release-3.rst (``make signoff
 RELEASE=1`` from a clean clone in one session: both levels, the four sign-off runs, the project's checks; release 1.0),
 release-4.rst (the disabled-list mend laid out: the top rebuilt, the four sign-off runs, the project's checks and
-views).
+views), release-5.rst (the history mend and the top's two timing fixes laid out: the causes of release-4's
+misses, the top rebuilt, the bank's ECO rounds again, the four sign-off runs, the project's checks and views).
