@@ -13,12 +13,13 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/l3d_bank/base
 SLICE_WORK := $(BUILD)/l3d_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/l3d_slice/base
 # The routed bank goes through the ECO stage (flow/eco.tcl) in flow variants of its own, whose last 6_final
-# files are its product. The top's ECO runs the same way, and its 6_final files are the top's product
-# (slice-eco-7, runs/slice-eco.rst).
+# files are its product. The top's ECO runs the same way in two rounds (eco, then eco2), and the second
+# round's 6_final files are the top's product (runs/slice-eco.rst, runs/release-6.rst).
 BANK_FINAL := $(BANK_WORK)/results/asap7/l3d_bank/eco
 BANK_ECO1 := $(BANK_WORK)/results/asap7/l3d_bank/eco1
 SLICE_ECO := $(SLICE_WORK)/results/asap7/l3d_slice/eco
-SLICE_FINAL := $(SLICE_ECO)
+SLICE_ECO2 := $(SLICE_WORK)/results/asap7/l3d_slice/eco2
+SLICE_FINAL := $(SLICE_ECO2)
 
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK)
@@ -27,6 +28,9 @@ BANK_ECO1_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NU
 BANK_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco \
                 DESIGN_CONFIG=$(ROOT)/flow/bank/config.mk WORK_HOME=$(ROOT)/$(BANK_WORK)
 SLICE_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(SLICE_ROUTE_CORES) FLOW_VARIANT=eco \
+                 DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK) \
+                 BANK_VIEWS=$(ROOT)/$(BANK_FINAL) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef
+SLICE_ECO2_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(SLICE_ROUTE_CORES) FLOW_VARIANT=eco2 \
                  DESIGN_CONFIG=$(ROOT)/flow/slice/config.mk WORK_HOME=$(ROOT)/$(SLICE_WORK) \
                  BANK_VIEWS=$(ROOT)/$(BANK_FINAL) BANK_LEF=$(ROOT)/$(BANK_PLACED_VIEWS)/l3d_bank.lef
 
@@ -58,7 +62,7 @@ STAMP_bank_rtl = rtl/l3d_pkg.sv rtl/l3d_sram_256x64.sv rtl/l3d_clock_gate.sv $(s
 STAMP_bank_flow = $(sort $(wildcard flow/bank/*.mk flow/bank/*.tcl flow/constraints/l3d_bank*))
 STAMP_slice_flow = $(filter-out flow/constraints/l3d_slice_views.sdc,$(sort $(wildcard flow/slice/*.mk flow/slice/*.tcl flow/constraints/l3d_slice*)))
 STAMP_bank_eco = flow/eco.tcl flow/eco_bank.tcl
-STAMP_slice_eco = flow/eco.tcl flow/eco_slice.tcl
+STAMP_slice_eco = flow/eco.tcl flow/eco_slice.tcl flow/eco_slice_route.tcl
 
 # CI
 ci:
@@ -201,14 +205,27 @@ slice-route: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_ECO)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(BANK_FINAL_VIEWS) $(BANK_FINAL)/6_final.gds $(BUILD)/stamps/slice_eco.sha
 	cmp $(BANK_PLACED_VIEWS)/l3d_bank.lef $(BANK_FINAL)/l3d_bank.lef
 	$(call eco_inputs,$(SLICE_ECO),$(SLICE_RESULTS))
-	L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl L3D_ECO_HOLD_KEEP=20 \
-	L3D_ECO_CLOCK_SINK_UM=25 \
-	L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
-	L3D_ECO_SETUP_MARGIN=5 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8 \
+	$(SLICE_ECO_ENV) $(SLICE_ECO_LEVEL_ENV) L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/base/5_route_drc.rpt \
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call eco_outputs,$(SLICE_ECO),$(SLICE_ECO_ORFS))
 
-slice-eco: $(SLICE_ECO)/6_final.odb
+# The top's ECO also runs twice. The first round repairs hold on estimates of the clock nets that it
+# changed, and on its extraction three u_steer registers missed hold by up to 6.4 ps at FF, launched
+# from a leaf of clknet_4_4__leaf_clk_regs that the round had shortened (release-6). The second round
+# repairs what the first round's own extraction shows, without the level's own changes, whose rules
+# would act again on the clock arrivals that the first round made.
+$(SLICE_ECO2)/6_final.odb: $(SLICE_ECO)/6_final.odb
+	$(call eco_inputs,$(SLICE_ECO2),$(SLICE_ECO))
+	$(SLICE_ECO_ENV) L3D_ECO_MARKERS=$(ROOT)/$(SLICE_WORK)/reports/asap7/l3d_slice/eco/6_0_eco_drc.rpt \
+	$(SLICE_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/$(SLICE_ECO2)/6_0_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_outputs,$(SLICE_ECO2),$(SLICE_ECO2_ORFS))
+
+SLICE_ECO_ENV = L3D_ECO_SDC=$(ROOT)/flow/constraints/l3d_slice_flow.sdc L3D_ECO_ROUTE_TCL=$(ROOT)/flow/eco_slice_route.tcl \
+                L3D_ECO_SETUP_MARGIN=5 L3D_ECO_HOLD_MARGIN=10 L3D_ECO_ROUTE_PASSES=8
+SLICE_ECO_LEVEL_ENV = L3D_ECO_LEVEL_TCL=$(ROOT)/flow/eco_slice.tcl L3D_ECO_HOLD_KEEP=20 L3D_ECO_CLOCK_SINK_UM=25 \
+                      L3D_ECO_SPLIT_STUB_UM=60 L3D_ECO_PORT_SLEW_PS=288
+
+slice-eco: $(SLICE_FINAL)/6_final.odb
 
 # The top's ECO merges its GDS with the final bank's layout (its flow reads the final bank's views), which
 # sign-off reads as the bank's own.

@@ -64,6 +64,11 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+# A level's own global-route settings, such as capacity taken out of regions, are given ahead of the
+# incremental route, which reads them only when it starts.
+if {[env_var_exists_and_non_empty L3D_ECO_ROUTE_TCL]} {
+  source $::env(L3D_ECO_ROUTE_TCL)
+}
 global_route -start_incremental -allow_congestion
 
 proc is_buffer {inst} {

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/l3d_slice/results/asap7/l3d_slice/base/1_2_yosys.v"
-odb = "build/l3d_slice/results/asap7/l3d_slice/eco/6_final.odb"
-gds = "build/l3d_slice/results/asap7/l3d_slice/eco/6_final_bank.gds"
+odb = "build/l3d_slice/results/asap7/l3d_slice/eco2/6_final.odb"
+gds = "build/l3d_slice/results/asap7/l3d_slice/eco2/6_final_bank.gds"
 
 # MODES
 [[mode]]
