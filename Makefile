@@ -320,23 +320,30 @@ slvt-share: $(SLICE_FINAL)/6_final.odb $(BANK_FINAL)/6_final.odb
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command on each, then the project's own checks on
-# the routed databases. The bank's routing and the top's placement run side by side; the top's clock tree
-# and routing need only the routed bank's views, so the bank's ECO and sign-off run beside them, and the
-# project's checks beside the top's sign-off.
-# RELEASE=1 runs the command twice on each level, side by side: once with --record, which writes the
-# level's figures to runs/signoff.csv, and once with the release bars (--release) into a folder of its
-# own, build/signoff-release/NAME. The command takes the two flags only in separate runs.
+# the routed databases. The bank's routing and the top's placement run side by side. The top's clock
+# tree and routing need only the routed bank's views, so the bank's ECO and sign-off run beside them,
+# and the top's sign-off and the project's checks start as soon as the top is done.
+# RELEASE=1 runs the command twice on each level: once with --record, which writes the level's figures
+# to runs/signoff.csv, then once with the release bars (--release) into a folder of its own,
+# build/signoff-release/NAME. The command takes the two flags only in separate runs. The release run
+# compares its figures with runs/signoff.csv, so it follows the recorded run and judges its figures.
 ifeq ($(RELEASE),1)
 BANK_SIGNOFF_JOBS ?= 3
-SLICE_SIGNOFF_JOBS ?= 6
-# The two runs of a level take two of make's jobs, so a phase holds a third for the work beside them.
-SIGNOFF_PHASE_JOBS := 3
-signoff-bank: signoff-bank-record signoff-bank-release
-signoff-slice: signoff-slice-record signoff-slice-release
+SLICE_SIGNOFF_JOBS ?= 8
+signoff-bank: bank
+	status=0; \
+	$(MAKE) signoff-bank-record || status=1; \
+	$(MAKE) signoff-bank-release || status=1; \
+	exit $$status
+
+signoff-slice: slice
+	status=0; \
+	$(MAKE) signoff-slice-record || status=1; \
+	$(MAKE) signoff-slice-release || status=1; \
+	exit $$status
 else
 BANK_SIGNOFF_JOBS ?= 3
 SLICE_SIGNOFF_JOBS ?= 10
-SIGNOFF_PHASE_JOBS := 2
 signoff-bank: bank
 	signoff run signoff/l3d_bank.toml -j $(BANK_SIGNOFF_JOBS)
 
@@ -360,14 +367,13 @@ signoff-slice-release: slice
 checks: bank slice
 	$(MAKE) -k floorplan-check reset-check netlist-checks flat-timing sram-pins scan-enable slvt-share clock-arrivals
 
-# A verdict that is not PASS, or a failed check, does not stop the later phases: each phase's failure
-# is written down, and make signoff fails at the end if any phase did.
+# A verdict that is not PASS, or a failed check, does not stop the other runs: a failure is written
+# down, and make signoff fails at the end if anything did.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -j2 $(BANK_VIEWS) slice-place
-	$(MAKE) -k -j$(SIGNOFF_PHASE_JOBS) signoff-bank slice || echo "signoff-bank or slice failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k -j$(SIGNOFF_PHASE_JOBS) signoff-slice checks || echo "signoff-slice or checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -j3 signoff-bank signoff-slice checks || echo "a sign-off run or check failed" >> $(SIGNOFF_FAILED)
 	@if test -s $(SIGNOFF_FAILED); then cat $(SIGNOFF_FAILED); exit 1; fi
 
 # PICTURES
