@@ -11,9 +11,10 @@ that places, clocks, powers and tests it. What is seen at the ports is
 specified in the interface document (nukupuu-l3d interface), and the design
 itself in the specification (nukupuu-l3d specification).
 
-The figures below come from the release run (release-5: ``make signoff
-RELEASE=1`` in a clean clone), both levels routed in it, and the clock
-figures from ``make views`` on those databases. The design is not
+The figures below come from the release run release-6, which took both
+levels from the routed databases of release-5 through their ECO rounds and
+signed them off, and the clock figures from ``make views`` on those
+databases. The design is not
 signed off, and its open misses are listed in signoff/pending.
 
 Placement
@@ -99,7 +100,7 @@ build/views/l3d_slice_ring_pins.tsv, one row per bit (bit, ``ring_in``
 height, ``ring_out`` height, layer, heights in um), and the script that
 writes it, scripts/ring_pin_order.py, fails when a bit breaks the rule. It is
 first run on tests/cases/ring_pins_offset.def, in which one bit is out of
-line, and must reject it. On the release run (release-5) all 288 bits pass,
+line, and must reject it. On the release run (release-6) all 288 bits pass,
 from 160.848 to 215.952 um on M6.
 
 Clock
@@ -123,7 +124,7 @@ top's netlist with the bank's netlist in all eight instances and the
 extracted parasitics of both, with no derate. The figures are the arrival of
 the rising edge at each register clock pin, in ps from ``clk``
 (build/views/l3d_slice_clock_slow.rpt and l3d_slice_clock_fast.rpt, written
-by ``make views`` on the databases of the release run, release-5).
+by ``make views`` on the databases of the release run, release-6).
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +138,10 @@ by ``make views`` on the databases of the release run, release-5).
      - FF mean
    * - Top registers
      - 4,345
-     - 633.2 to 763.5
-     - 676.5
-     - 382.4 to 480.1
-     - 415.3
+     - 632.0 to 711.2
+     - 672.2
+     - 382.9 to 443.5
+     - 412.4
    * - Bank registers, all eight banks
      - 18,144
      - 616.7 to 678.4
@@ -155,32 +156,32 @@ by ``make views`` on the databases of the release run, release-5).
      - 432.9
    * - Every sink
      - 22,561
-     - 616.0 to 763.5
-     - 648.6
-     - 382.4 to 480.1
-     - 410.9
+     - 616.0 to 711.2
+     - 647.8
+     - 382.9 to 468.1
+     - 410.4
 
-The skew across every sink is 147.6 ps at SS and 97.7 ps at FF. Within the
-top's registers it is 130.3 ps at SS and 97.7 ps at FF, and within one bank
+The skew across every sink is 95.2 ps at SS and 85.2 ps at FF. Within the
+top's registers it is 79.2 ps at SS and 60.5 ps at FF, and within one bank
 41.3 ps at SS and 37.3 ps at FF. The rest is between the levels: each bank's
-registers run ahead of the top's by 21.6 ps (``u_bank0``) to 42.1 ps
-(``u_bank7``) in the mean at SS; at FF they range from 5.4 ps behind the
-top's mean (``u_bank0``) to 11.8 ps ahead of it (``u_bank7``).
+registers run ahead of the top's by 17.3 ps (``u_bank0``) to 37.8 ps
+(``u_bank7``) in the mean at SS; at FF they range from 8.3 ps behind the
+top's mean (``u_bank0``) to 8.9 ps ahead of it (``u_bank7``).
 The bank clock pins are reached at 385.0 to 401.1 ps at SS and 245.7 to
 260.8 ps at FF, measured at the first cells inside the banks. This skew costs
 setup in capture and hold at the crossings into and out of the banks in flat
-timing, and it is open. In release-5 flat timing misses setup by 5.5 ps at SS
+timing, and it is open. In release-6 flat timing misses setup by 4.5 ps at SS
 in capture on one path (``u_mbist/bist_mode`` into ``u_bank7/data_q[13]``)
-and meets it in func and mbist (+1.5 ps); hold is met, +3.3 ps at FF.
+and meets it in func and mbist (+4.4 ps); hold is met, +3.3 ps at FF.
 Every port but the banks' scan chains is
 registered at the top, so the chip meets this skew only at ``scan_in[35:4]``
 and ``scan_out[35:4]``, in shift at 10 ns.
 
 The top's Liberty views carry a minimum and a maximum clock tree path at
-``clk`` (270.8 and 657.1 ps at SS, rising). The minimum is taken at the earliest bank
+``clk`` (270.8 and 604.7 ps at SS, rising). The minimum is taken at the earliest bank
 clock pin and leaves out the bank's own insertion. Both come from the top
 timed with the banks' Liberty views. The clock arrival check compares that
-timing with flat timing: on release-5 the two differ by 16.1 ps on the bank
+timing with flat timing: on release-6 the two differ by 16.1 ps on the bank
 registers and 19.6 ps on the SRAMs at SS, against the 10 ps it allows, and the
 difference has not been traced. The chip's tree should be balanced against the
 flat figures above.
@@ -367,9 +368,9 @@ timing of the slice assumes it.
 
 ``scan_en`` reaches 4,360 SE pins at the top and 2,272 in each bank through a
 buffer tree. Timed in shift with its case analysis lifted, flat with the eight
-banks and extracted parasitics (release-5, ``make scan-enable``), it must be
+banks and extracted parasitics (release-6, ``make scan-enable``), it must be
 stable from 732.4 ps before a rising edge of ``clk`` at the slice's pin to
-430.3 ps after it at SS, and from 485.7 ps before to 278.1 ps after at FF. Within the
+430.8 ps after it at SS, and from 485.7 ps before to 278.7 ps after at FF. Within the
 shift budgets (a change from the mean clock arrival to 4.0 ns after it)
 the setup slack at the SE pins is 4,572.8 ps and the hold slack 178.7 ps at SS. A tester that
 switches between shift and capture must give ``scan_en`` at least the settle
@@ -431,23 +432,23 @@ the levels, because their drops add.
    * - Bank
      - 1.0%
      - its M5 supply pins
-     - 0.37% on VDD, 0.29% on VSS (release-5, bank-signoff-18)
+     - 0.37% on VDD, 0.29% on VSS (release-6, bank-signoff-19)
    * - Top
      - 1.5%
      - the M9 feed points
-     - 0.80% on VDD, 0.70% on VSS at the feed points (release-5,
-       slice-signoff-12)
+     - 0.80% on VDD, 0.70% on VSS at the feed points (release-6,
+       slice-signoff-13)
    * - Sum
      - 2.5%
      -
      -
 
 Both levels meet their shares. The top's worst drop is 5.0 mV on VDD and 4.4 mV
-on VSS (release-5).
+on VSS (release-6).
 
 The power of the slice on the bench's sustained workload, at TT in ``func``
-with extracted parasitics, is 498.5 mW (release-5, slice-signoff-12), of which
-each bank counts 59.04 mW (bank-signoff-18). Each bank's figure holds 31.5 mW for its
+with extracted parasitics, is 498.4 mW (release-6, slice-signoff-13), of which
+each bank counts 59.04 mW (bank-signoff-19). Each bank's figure holds 31.5 mW for its
 nine SRAMs at 3.5 mW each, so 252 mW of the slice's power is the SRAMs' share.
 
 Views
@@ -511,9 +512,9 @@ estimates:
 
 - SRAM-pin setup slack in ``func`` and ``capture`` at SS against the 25 ps
   asked for: 35.6 ps into the SRAM inputs and 528.1 ps from ``rd_out`` into
-  ``rd_q`` in the routed bank, 40.7 and 534.0 ps flat (release-5,
+  ``rd_q`` in the routed bank, 40.7 and 534.0 ps flat (release-6,
   ``make sram-pins``)
-- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 498.5 mW, and every
+- the SRAM power of 3.5 mW a macro, 252 mW of the slice's 498.4 mW, and every
   IR drop figure above, since each includes it
 - the SRAM timing at SS and FF, where the typical view serves both corners
   with a 10% derate (clock to output 218 ps, timed as 240 ps), and with it

@@ -826,7 +826,13 @@ bank's clock pin must lead them by the bank's own insertion delay.
   parent net whose buffer is at least 10 um nearer, if that leaf drives fewer
   sinks than the largest (three registers 27 to 47 um from their buffer read
   65 ps of clock slew at TT in slice-eco-6; after the move the worst clock slew
-  at TT was 41 ps, in slice-eco-7). A chain of
+  at TT was 41 ps, in slice-eco-7). The same stage takes out a split leaf's
+  buffer that stands more than 60 um from its level net's driver, and puts
+  each of its registers on the nearest leaf of the same gate, since such a
+  stub slows every leaf of that net (up to 202 ps of slew in release-5). A
+  clock gate whose registers' mean arrival at SS lies more than half its
+  leaf stage after the top's mean takes its clock from its leaf buffer's
+  input net. A chain of
   BUFx12f stages at its root delays it until the mean register arrival is the
   latest bank pin plus the bank's mean insertion delay at SS.
 - The bank's views carry that mean insertion, measured on the routed bank with
@@ -1045,8 +1051,10 @@ Layers
 ------
 
 Banks route M1 to M5 and the top M1 to M7. M8 and M9 carry power. North wires
-cross the north row on M7, and the broadcast and return trunks use the spine
-and M6 over the bank edges next to it. The ring runs along the spine on M6
+cross the north row on M7, about 146 um with no repeater. On the routed top,
+the ECO stage gives an output whose slew at SS exceeds 288 ps a BUFx12f in
+the spine's top row, right under its pin. The broadcast and return trunks
+use the spine and M6 over the bank edges next to it. The ring runs along the spine on M6
 between its stages, level with its pins. Over the south row its pins had to
 leave the die edge on M6 alone, where the M5 to M8 supply stacks block part of
 the tracks, and every overflow of the top's global route lay there (run

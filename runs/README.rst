@@ -530,6 +530,50 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - 0 in its own global route
      - 0 router violations, LVS passed
      - 176,181
+   * - slice-eco-8
+     - l3d_slice
+     - ECO trial on release-5's routed top: fill gate one level up, far split buffers on the nearest other level
+       net, BUFx12f port drivers under the pins; not adopted (hold repair on the platform's clock wire put HB4
+       cells on four ring inputs). Clock arrivals 6 of 214 misses, skews 99.6 and 68.5 ps
+     - -24.6 (extracted, func; ring inputs)
+     - -0.074
+     - +7.6 (FF), +11.0 (SS)
+     - incremental, not reported
+     - 0 router violations
+     - 176,181
+   * - slice-eco-9
+     - l3d_slice
+     - as slice-eco-8 with the changed clock nets estimated on the M5 wire; not adopted (the fill split buffer's
+       52 um stub on M2 and M3, steer-bank skew 122.9 ps, hold missed at FF)
+     - +8.5 (extracted, func)
+     - 0
+     - -9.1 (FF), +17.4 (SS)
+     - incremental, not reported
+     - 0 router violations
+     - 176,181
+   * - release-6 (bank)
+     - l3d_bank
+     - the bank's two ECO rounds run again on the changed ECO script (d5208e0), which rebuilt bank-eco-12 to the
+       byte; bank-signoff-19 (recorded, OPEN: routing), then bank-release-8 (FAIL: routing)
+     - +33.9 (extracted, func); +11.4 (capture)
+     - 0
+     - +5.9 (FF), +27.3 (SS)
+     - incremental, not reported
+     - 1 router violation, LVS clean
+     - 15,513
+   * - release-6 (top)
+     - l3d_slice
+     - release-5's routed top through the two ECO rounds of d5208e0 (split buffers taken out, their registers on
+       the nearest leaf; the second round repairs hold on the first's extraction); slice-signoff-13 (recorded,
+       OPEN: electrical, levels), then slice-release-7 (not ended when this row was written). Flat setup -4.5 ps in capture, +4.4 ps in
+       func; hold +3.3 ps; clock arrivals 6 of 214 misses, none worse than listed; MBIST, reset, scan shift,
+       SRAM-pin slack, scan enable, SLVT pass
+     - +9.8 (extracted, func)
+     - 0
+     - +10.1 (FF), +13.0 (SS)
+     - incremental, not reported
+     - 0 router violations, LVS passed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -548,10 +592,12 @@ bank-signoff-6), bank-route-5.rst (with bank-signoff-7, from a clean checkout), 
 global route), release-1.rst (``make signoff RELEASE=1`` from a clean clone: both levels, their recorded and release
 sign-off runs, the project's checks), bank-route-6.rst (a fanout limit for the scan enable's tree, not adopted), bank-eco.rst (the ECO stage on the
 routed bank, bank-eco-1 to 14, with bank-signoff-9 to 12), slice-eco.rst (the ECO stage on the routed top,
-slice-eco-2 to 7, slice-eco-7 adopted, with slice-signoff-8), slice-route-6.rst (the top with its north wires on M7),
+slice-eco-2 to 9, slice-eco-7 adopted, with slice-signoff-8; slice-eco-8 and 9 tried for release-6), slice-route-6.rst (the top with its north wires on M7),
 release-2.rst (a second ``make signoff RELEASE=1`` from a clean clone, over two sessions: both levels, the bank's
 sign-off, the project's checks and views; the top's verdicts never read), release-3.rst (``make signoff
 RELEASE=1`` from a clean clone in one session: both levels, the four sign-off runs, the project's checks; release 1.0),
 release-4.rst (the disabled-list mend laid out: the top rebuilt, the four sign-off runs, the project's checks and
 views), release-5.rst (the history mend and the top's two timing fixes laid out: the causes of release-4's
-misses, the top rebuilt, the bank's ECO rounds again, the four sign-off runs, the project's checks and views).
+misses, the top rebuilt, the bank's ECO rounds again, the four sign-off runs, the project's checks and views), release-6.rst (the top's clock branches and north
+output drivers mended in two ECO rounds on release-5's routed top, the four sign-off runs in order, the project's
+checks and views).

@@ -130,3 +130,42 @@ func and mbist and -8.3 ps in capture (slice-eco-6: -8.1 and -8.2 ps), hold +3.3
 same 6 of 214 misses (offset of the bank registers -44.2 ps at SS); SLVT share 21.5% (9,099 of 42,232). Scan
 shift, MBIST and the four-state reset on its netlist were not run; the step changes only which leaf clocks a
 register. The top's product is now this stage (``make slice``); no release run has built it yet.
+
+Clock branches and north output drivers (slice-eco-8 and slice-eco-9, release-6)
+--------------------------------------------------------------------------------
+
+release-5's top missed two clock-arrival skews at SS and the slew limit on four ``ret_data`` outputs. The causes
+were read on its databases: the ``u_steer`` fill gate's 535 registers came 34.8 ps after the top's mean, two
+buffers of the tree stage's leaf split hung 118 and 138 um from their level net's driver (up to 202 ps of slew at
+the other leaves of those nets, registers up to 751.5 ps at SS against a mean of 666.6 ps), and the north output
+buffers stood in the spine up to 185 um from their pins. The level hook gained the steps listed in the commit of
+d5208e0. Both trials ran on release-5's routed top with the final bank, twelve threads, and were measured with
+sign-off's libraries and constraints on their own extraction and with the clock arrival check.
+
+.. code-block:: text
+
+   run           change against the one before                 setup SS   hold FF   steer-bank skew   offset of banks
+   release-5     -                                              +14.5      +11.6     156.7             -48.5
+   slice-eco-8   gate one level up, split buffers on the        -24.6      +7.6       99.6             -44.0
+                 nearest other level net, port drivers
+   slice-eco-9   clock nets estimated with the M5 wire          +8.5       -9.1      122.9             -44.6
+   release-6 r1  split buffers taken out, registers on the      +9.8       -6.4      103.5             -44.1
+                 nearest leaf
+   release-6 r2  second round, hold on r1's extraction          +9.8       +10.1     103.5             -44.1
+
+- slice-eco-8: hold repair worked on the platform's 51 ohm/um for the clock nets that the stage changed, read
+  the ring_west leaf on the shortened ``clknet_4_4__leaf_clk_regs`` too late, and put an HB4 on four ring inputs,
+  which then missed setup by up to 24.6 ps at SS. Not adopted.
+- slice-eco-9: with the M5 wire, the fill split buffer, hung on the nearest other level net of its gate, left a
+  52 um stub that routed partly on M2 and M3 (14.5 and 37.6 um) and gave that net's leaves 191 ps of slew; the
+  steer registers reached 717.7 ps and three of them missed hold at FF by up to 9.1 ps. Not adopted.
+- release-6, round 1: the split buffers are taken out and their 17 registers join the nearest leaf of the same
+  gate (2.1 to 35.3 um away). Clock arrivals then had the six misses listed before and none worse, but three
+  ``u_steer/bank_cmd_data`` registers launched from the shortened leaf missed hold by up to 6.4 ps at FF on the
+  round's extraction. A second round, as in the bank, repairs on that extraction without the level hook; its
+  hold repair put in 12 buffers, routed 24 nets again with no violation after the second pass (44, 0), and left the
+  clock arrivals as they were.
+
+In release-6's first round the four ports that had missed routed on M7 for 145.6 to 148.1 um, with at most 15 um
+on other layers. In all three runs no ``ret_data`` output missed the slew limit at any corner (the worst 287.8 ps at
+SS, ``ret_data[466]``, a port under the 288 ps threshold that kept its buffer).

@@ -13,84 +13,69 @@ design review table are in doc/.
 
 ![The routed top](runs/l3d_slice_routed.png)
 
-The routed top of release-5 (drawn from its GDS with the final bank merged, the M8 and M9 supply mesh left
+The routed top of release-6 (drawn from its GDS with the final bank merged, the M8 and M9 supply mesh left
 out): the two rows of four banks, the spine between them, the north wires on M7 straight down over the two middle
 banks of the north row, the ring pins on the west and east edges level with the spine, and the supply stacks down
 to every M5 strap of the banks. The bank is 108 x 143.64 um and the slice 467.424 x 376.920 um. The final bank
-alone (bank-eco-12, rebuilt in release-5) is in runs/l3d_bank_routed.png, and the placed cells of both levels in
-runs/l3d_bank_placed.png and runs/l3d_slice_placed.png (release-5).
+alone (bank-eco-12, rebuilt in release-6) is in runs/l3d_bank_routed.png, and the placed cells of both levels in
+runs/l3d_bank_placed.png and runs/l3d_slice_placed.png (release-5, whose placement release-6 keeps).
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specification, RTL freeze).
 
-The current design is laid out by release-5 (runs/release-5.rst), `make signoff RELEASE=1` on commit 3198028 in a
-clean clone. The bank's two ECO rounds ran again and rebuilt bank-eco-12 to the last byte. The top was rebuilt
-from its RTL through routing and its ECO stage (runs/slice-eco.rst), which reads the routed top's extraction,
-takes delay cells out of ring inputs that miss setup, moves registers more than 25 um from their clock leaf to a
-nearer leaf, and repairs setup by sizing and hold by delay cells. The verdicts:
+The current layout is release-6 (runs/release-6.rst): release-5's routed databases of both levels, the bank
+through its two ECO rounds and the top through its two (runs/slice-eco.rst). Each level's recorded sign-off run
+came first, then its release run, which judges the figures just recorded.
 
-- `l3d_bank`: SIGNOFF OPEN in the recorded run bank-signoff-18, 26 checks passed; SIGNOFF FAIL under the release
-  bars in bank-release-7, 27 passed. Setup +33.9 ps in func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no
-  slew miss, LVS clean. Open: routing, one router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own
-  SRAM's obstruction, 0.069 um where 0.072 um is asked), which four attempts left in place.
-- `l3d_slice`: setup +14.5 ps at SS in func, mbist and capture, hold +10.5 ps at SS and +11.6 ps at FF, clock slew
-  37.2 ps at TT, port skew 47.7 ps at SS, routing with no violation, LVS, DRC, IR drop and power pass. Open:
-  electrical and levels (the bank is OPEN). Electrical has 37 slew misses at SS, all on the north ports and the
-  first cells behind them, whose M7 wires to the spine cross the north banks where no repeater can stand, and one
-  at TT and FF, the output port `ret_data[510]` (0.386 ns at TT). The top's 320 ps slew limit on every pin, which
-  reaches the bank pins, counts the ports too. The two runs of release-5 (slice-signoff-12, slice-release-6) also
-  failed on the pending row of release-4's setup miss, which no longer applied, and the release run on figures
-  recorded by the run beside it; with the rows of signoff/pending and runs/signoff.csv as committed, slack passes,
-  the figures that it records agree, and electrical is open (`signoff run --only slack,electrical,record,levels`, runs/release-5.rst).
-- The project's checks on the release databases: floorplan and scan, the four-state reset and MBIST (10,501
-  cycles) on the RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps into the SRAMs and
-  528.1 ps from `rd_out` in the bank, 40.7 and 534.0 ps flat, against 25 ps, estimates), scan enable timing and SLVT
-  share pass. Flat timing misses setup by 5.5 ps at SS in capture on one path (`u_mbist/bist_mode` into
-  `u_bank7/data_q[13]`), and meets func and mbist (+1.5 ps) and hold (+3.3 ps at FF). Clock arrivals fail on 8 of
-  214 figures (the bank registers 48.5 ps ahead of the top's mean at SS).
+- `l3d_bank`: bank-signoff-19 (recorded) SIGNOFF OPEN, 26 checks passed; bank-release-8 SIGNOFF FAIL under the
+  release bars, 27 passed. Setup +33.9 ps in func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss,
+  LVS clean. Open: one router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction,
+  0.069 um where 0.072 um is asked).
+- `l3d_slice`: slice-signoff-13 (recorded) SIGNOFF OPEN, 26 checks passed; slice-release-7, the release run after it, had not ended when this was written. Setup +9.8 ps
+  at SS in func, mbist and capture, hold +10.1 ps at FF and +13.0 ps at SS, clock slew 35.0 ps at TT, port skew
+  27.3 ps at SS; routing, LVS, DRC, IR drop and power pass. Open: electrical, 31 slew misses at SS on 16 north
+  input ports and the first cells behind the north inputs, whose M7 wires cross the north banks where no repeater
+  can stand (worst 0.389 ns), none at TT or FF; and levels, since the bank is OPEN.
+- The project's checks on these databases: floorplan and scan, the four-state reset and MBIST (10,501 cycles) on
+  the RTL and the netlists, scan shift through all 36 chains, SRAM-pin slack (35.6 ps into the SRAMs and 528.1 ps
+  from `rd_out` in the bank, 40.7 and 534.0 ps flat, estimates), scan enable timing and SLVT share pass. Flat
+  timing misses setup by 4.5 ps at SS in capture on one path (`u_mbist/bist_mode` into `u_bank7/data_q[13]`), and
+  meets func and mbist (+4.4 ps) and hold (+3.3 ps at FF). Clock arrivals miss 6 of 214 figures: the bank
+  registers run 44.1 ps ahead of the top's mean at SS, the eight bank pins spread over 15.7 ps at SS and 14.8 ps at
+  FF, and the Liberty views and flat timing differ by up to 19.6 ps.
 
-Release 1.0 is the run release-3 (runs/release-3.rst, tag v1.0), `make signoff RELEASE=1` from a clean clone of
-commit d3d7f00 in one work session, before the mend and before the ECO stage's far-clock-sink step. Its verdicts
-were bank-signoff-15 OPEN and bank-release-4 FAIL on the same router marker, and slice-signoff-10 OPEN and
-slice-release-4 FAIL on electrical (60 slew misses), clocks (65.4 ps of clock slew at TT) and levels; its top had
-setup +13.0 ps, and flat timing missed by 8.1 ps. slice-eco-7 (runs/slice-eco.rst) closed the clock item on
-release-3's routed top.
-
-release-4 (runs/release-4.rst, commit bcf80cc) laid out the first form of the disabled-list mend; its top missed setup by 20.2 ps on ring inputs and flat timing by 121.7 ps on one broadcast bit, both mended in release-5. Two earlier release runs are recorded: release-1 (runs/release-1.rst, commit cc5d60e, tag v1.0 until release-3),
-which came before both ECO stages and the top's second routing (setup -62.0 ps at the top, five router violations
-and an LVS short in the bank), and release-2 (runs/release-2.rst, commit 3829bda), which built the same databases
-as release-3 over two work sessions but whose top verdicts were never read.
+Release 1.0 is release-3 (runs/release-3.rst, tag v1.0). Every release run is recorded in runs/.
 
 signoff/pending lists each known miss with its figure. runs/README.rst lists every run; figures that rest on the
 typical-only SRAM timing view or the abstract SRAM model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-12 |
-| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-12 |
-| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (release-5, the top with eight final bank netlists, zero delay) |
-| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (release-5) |
-| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-18, slice-signoff-12 |
-| Bench coverage of lines and branches | 90% | bank 100%; slice 100% (one exclusion of 2 points) | bank-signoff-18, slice-signoff-12 |
+| Read latency, request port to return port | at most 8 cycles | 7 | bench workload (RTL), slice-signoff-13 |
+| Returned lines per 1,000 cycles over 1,000 back-to-back READs | 1,000 | 1,000 | bench workload (RTL), slice-signoff-13 |
+| MBIST, all 72 macros in parallel | under 12,000 cycles | 10,501 on the RTL and on the routed netlists | bench mbist, gatesim (bank-eco-12), `make mbist-netlist` (release-6, the top with eight final bank netlists, zero delay) |
+| MBIST reports per macro | the failing macro alone | each of three planted cells found alone, with its first address | bench mbist_fault on the RTL and on the same netlists (release-6) |
+| Bench mutants | 26 of 30, and 14 of 20 in control logic | bank 30 of 30 and 20 of 20; slice 30 of 30 and 19 of 20 (survivor: the reset of `read_q` in `l3d_steer`) | bank-signoff-19, slice-signoff-13 |
+| Bench coverage of lines and branches | 90% | bank 100%; slice 100% (one exclusion of 2 points) | bank-signoff-19, slice-signoff-13 |
 | Bank setup slack at SS, extracted | not negative | +33.9 ps in func and mbist, +11.4 ps in capture, none missed (paths into the SRAMs are estimates on the typical-only SRAM view) | bank-signoff-12 to 17 (bank-eco-12) |
 | Bank hold slack at FF | not negative | +5.9 ps, none missed (+27.3 ps at SS) | bank-signoff-12 to 17 (bank-eco-12) |
-| Top setup slack at SS | not negative | +14.5 ps in func, mbist and capture, none missed; flat +1.5 ps in func and mbist, -5.5 ps in capture on one path into `u_bank7` (missed) | slice-signoff-12, `make flat-timing` (release-5) |
-| Top hold slack at FF | not negative | +11.6 ps, none missed (+10.5 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-12, `make flat-timing` (release-5) |
-| SRAM-pin setup slack, paths into the SRAM inputs and from `rd_out` into `rd_q`, in func and capture at SS | at least 25 ps | bank alone 35.6 ps at `g_macro[2]` `wd_in[43]` and 528.1 ps from `rd_out`; flat 40.7 and 534.0 ps; an estimate on the typical-only SRAM view | `make sram-pins` (release-5) |
-| Scan enable in shift, every SE pin | setup and hold slack not negative | 22,536 SE pins timed flat; settle 732.4 ps before a clk edge at SS, hold 430.3 ps after it; SE setup slack 4,572.8 ps, hold 178.7 ps | `make scan-enable` (release-5) |
-| Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist | `make scan-netlist` (release-5) |
-| Top scan chains | 4, at most 1,500 flops | 4 of 1,086 to 1,087; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,489 flops | `make scan-netlist` (release-5) |
-| SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 20.1% (9,464 of 46,985) | `make slvt-share` (release-5) |
+| Top setup slack at SS | not negative | +9.8 ps in func, mbist and capture, none missed; flat +4.4 ps in func and mbist, -4.5 ps in capture on one path into `u_bank7` (missed) | slice-signoff-13, `make flat-timing` (release-6) |
+| Top hold slack at FF | not negative | +10.1 ps, none missed (+13.0 ps at SS); flat +3.3 ps at FF, none missed | slice-signoff-13, `make flat-timing` (release-6) |
+| SRAM-pin setup slack, paths into the SRAM inputs and from `rd_out` into `rd_q`, in func and capture at SS | at least 25 ps | bank alone 35.6 ps at `g_macro[2]` `wd_in[43]` and 528.1 ps from `rd_out`; flat 40.7 and 534.0 ps; an estimate on the typical-only SRAM view | `make sram-pins` (release-6) |
+| Scan enable in shift, every SE pin | setup and hold slack not negative | 22,536 SE pins timed flat; settle 732.4 ps before a clk edge at SS, hold 430.8 ps after it; SE setup slack 4,575.3 ps, hold 178.4 ps | `make scan-enable` (release-6) |
+| Bank scan chains | 4, at most 1,500 flops | 4 of 567, the shift simulation passes on the final netlist | `make scan-netlist` (release-6) |
+| Top scan chains | 4, at most 1,500 flops | 4 of 1,086 to 1,087; the shift simulation passes through all 36 chains of the top's netlist with eight final bank netlists, 22,489 flops | `make scan-netlist` (release-6) |
+| SLVT share | at most 25% of cells | bank 12.6% (2,148 of 17,019); top 20.1% (9,463 of 47,024) | `make slvt-share` (release-6) |
 | Bank utilisation of the placeable rows | 54% at the start | 53.7% with tree and hold buffers (48.1% placed) | bank-route-1 |
 | Bank routing | no overflow, no violations | 1 router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its SRAM, 0.069 um for 0.072); LVS clean; the ECO's incremental global route reports no overflow figure | bank-signoff-12 to 17 (bank-eco-12) |
-| Top routing | no overflow | no router violation after five optimization passes and after the ECO's six, LVS clean | release-5, slice-signoff-12 |
-| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-12 |
-| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.80% VDD, 0.70% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-18, slice-signoff-12 |
-| Top clocks | 60 ps clock slew, 50 ps port skew | 37.2 ps clock slew at TT, port skew 47.7 ps at SS and 47.5 ps at FF | slice-signoff-12 |
-| Power | none set | bank 59.04 mW; top 498.5 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-18, slice-signoff-12 |
-| Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12, release-5 |
-| Cells at the top | about 16,000 (estimate) | 27,698 at synthesis, 46,985 routed without taps, fill and decap | release-5 |
+| Top routing | no overflow | no router violation after five optimization passes and after both ECO rounds, LVS clean | release-6, slice-signoff-13 |
+| Top DRC | no rule beyond a stock block's | none beyond a stock block's in the 358 of 1,786 windows that the deck ran | slice-signoff-13 |
+| Static IR drop at 3.5 mW per SRAM | 1.0% bank, 1.5% top | bank 0.37%; top 0.80% VDD, 0.70% VSS, fed at points on M9 under the bumps (720 for VDD, 693 for VSS, written by `scripts/feed_points.py`) | bank-signoff-19, slice-signoff-13 |
+| Top clocks | 60 ps clock slew, 50 ps port skew | 35.0 ps clock slew at TT, port skew 27.3 ps at SS and 26.2 ps at FF | slice-signoff-13 |
+| Power | none set | bank 59.04 mW; top 498.4 mW with its eight banks, SRAMs at 3.5 mW each (an estimate) | bank-signoff-19, slice-signoff-13 |
+| Cells per bank | about 22,000 (estimate) | 12,856 at synthesis, 17,019 routed without taps, fill and decap | bank-eco-12, release-6 |
+| Cells at the top | about 16,000 (estimate) | 27,698 at synthesis, 47,024 routed without taps, fill and decap | release-6 |
 | Bank outline, die | set at RTL freeze | 108 x 143.64 um; 467.424 x 376.920 um (176,181 um2) | release-1 |
 
 `DECODE_LANES` is 8, the largest setting, which comes nearest the estimate of 22,000 cells a bank. At 4 lanes all
@@ -111,10 +96,10 @@ a long run.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: model tests, the bench, mutants and coverage through `signoff`, the bank flow through placement, the floorplan and scan check, the scan shift, SLVT and four-state reset checks, and `signoff run --early` on both levels |
-| `make signoff` | Both levels from a clean checkout through routing and the ECO stage to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, scan enable timing, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and the final bank's views in its ECO stage, whose GDS holds the final bank's; the bank's ECO and sign-off run beside the top's clock tree and routing, and the checks beside the top's sign-off. A verdict other than PASS or a failed check does not stop the later phases, and make fails at the end if any phase failed. `make signoff RELEASE=1` runs the command twice on each level, side by side: with `--record`, which writes the level's figures to runs/signoff.csv, and with the release bars (`--release`) into build/signoff-release/, since the command takes the two flags only in separate runs. It runs outside CI |
+| `make signoff` | Both levels from a clean checkout through routing and the ECO stages to GDS, `signoff run` on each, then the project's checks on the routed databases: floorplan, reset, MBIST, four-state reset and scan shift through all 36 chains on the routed netlists, flat timing, SRAM-pin slack, scan enable timing, SLVT share and clock arrivals. The top is placed against views of the placed bank while the bank routes, reads the routed bank's views from its clock tree on, and the final bank's views in its two ECO rounds, whose GDS holds the final bank's. The bank's ECO and sign-off run beside the top's clock tree and routing, and the top's sign-off and the checks start when the top is done. A verdict other than PASS or a failed check does not stop the other runs, and make fails at the end if any failed. `make signoff RELEASE=1` runs the command twice on each level: with `--record`, which writes the level's figures to runs/signoff.csv, then with the release bars (`--release`) into build/signoff-release/, so that the release run judges the figures just recorded. It runs outside CI |
 | `make model` | The code proofs and the two Murphi models (outside CI, about 2 minutes) |
 | `make bank-place`, `make bank-route`, `make bank` | The bank partition through placement, to its routed GDS, or through the two rounds of the ECO stage to its final GDS |
-| `make slice-place`, `make slice-route`, `make slice` | The top through placement, to its routed GDS (from the routed bank's views), or through its ECO stage against the final bank's views to its final GDS with the final bank merged (the top's product) |
+| `make slice-place`, `make slice-route`, `make slice` | The top through placement, to its routed GDS (from the routed bank's views), or through the two rounds of its ECO stage against the final bank's views to its final GDS with the final bank merged (the top's product) |
 | `make flat-timing`, `make sram-pins`, `make scan-enable`, `make slvt-share`, `make scan-slice`, `make reset-check` | One of the project's own checks, each first run on a bad input that it must reject |
 | `make netlist-checks` | MBIST (`make mbist-netlist`), the four-state reset (`make reset-netlist`) and the scan shift (`make scan-netlist`) on the routed netlists, rules in flow/netlist_checks.mk, each first run on a bad input that it must reject |
 | `make lanes4` | The bench at 4 decode lanes, from a copy of the RTL |
