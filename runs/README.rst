@@ -565,7 +565,7 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - l3d_slice
      - release-5's routed top through the two ECO rounds of d5208e0 (split buffers taken out, their registers on
        the nearest leaf; the second round repairs hold on the first's extraction); slice-signoff-13 (recorded,
-       OPEN: electrical, levels), then slice-release-7 (not ended when this row was written). Flat setup -4.5 ps in capture, +4.4 ps in
+       OPEN: electrical, levels), then slice-release-7 (FAIL: electrical, levels; record passes). Flat setup -4.5 ps in capture, +4.4 ps in
        func; hold +3.3 ps; clock arrivals 6 of 214 misses, none worse than listed; MBIST, reset, scan shift,
        SRAM-pin slack, scan enable, SLVT pass
      - +9.8 (extracted, func)

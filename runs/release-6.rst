@@ -35,7 +35,7 @@ How it was run
   (``cmp``), and the SPEF and GDS differ only in their dates.
 - 07:12 to 08:06: ``make signoff-bank RELEASE=1``, the recorded run and then the release run.
 - 08:19 to 09:43: ``make slice``, the top's two ECO rounds. Round 1 took 29 minutes and round 2, 28.
-- 09:44 on: ``make -k -j2 signoff-slice checks RELEASE=1``, the top's recorded run, then its release run,
+- 09:44 to 11:17: ``make -k -j2 signoff-slice checks RELEASE=1``, the top's recorded run, then its release run,
   with the project's checks beside them. It was started a first time a few seconds earlier, before the new pending
   rows had been copied into the clone, and stopped.
 - ``make -j2 views`` and ``make pictures`` beside the release run.
@@ -51,10 +51,12 @@ Sign-off
    bank-signoff-19 (--record)    SIGNOFF OPEN   26      routing
    bank-release-8 (--release)    SIGNOFF FAIL   27      routing; record passes (18 of 18)
    slice-signoff-13 (--record)   SIGNOFF OPEN   26      electrical, levels
-   slice-release-7 (--release)   not ended when this record was first committed
+   slice-release-7 (--release)   SIGNOFF FAIL   27      electrical, levels; record passes
 
 The bank's figures are release-5's, since its database is. The top's recorded run is the first of the top with no
-failed check: slack passes on every endpoint, and electrical is open on the one pending row at SS.
+failed check: slack passes on every endpoint, and electrical is open on the one pending row at SS. Both release
+runs fail only on what the recorded runs leave open, since the release bars allow nothing open, and both pass
+record against the figures just written.
 
 .. code-block:: text
 

@@ -32,7 +32,7 @@ came first, then its release run, which judges the figures just recorded.
   release bars, 27 passed. Setup +33.9 ps in func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss,
   LVS clean. Open: one router violation (M4 spacing of `g_macro[6]` `wdata[4]` to its own SRAM's obstruction,
   0.069 um where 0.072 um is asked).
-- `l3d_slice`: slice-signoff-13 (recorded) SIGNOFF OPEN, 26 checks passed; slice-release-7, the release run after it, had not ended when this was written. Setup +9.8 ps
+- `l3d_slice`: slice-signoff-13 (recorded) SIGNOFF OPEN, 26 checks passed; slice-release-7 SIGNOFF FAIL under the release bars, 27 passed, on the same two open items; record passes. Setup +9.8 ps
   at SS in func, mbist and capture, hold +10.1 ps at FF and +13.0 ps at SS, clock slew 35.0 ps at TT, port skew
   27.3 ps at SS; routing, LVS, DRC, IR drop and power pass. Open: electrical, 31 slew misses at SS on 16 north
   input ports and the first cells behind the north inputs, whose M7 wires cross the north banks where no repeater
