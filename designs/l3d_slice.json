@@ -63,7 +63,7 @@
       "+test=reset",
       "+test=list_full",
       "+test=races +seed=2",
-      "+test=history +seed=2"
+      "+test=history +seed=2 +then=settle"
     ]
   },
   "spec": "doc/spec.rst",

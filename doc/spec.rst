@@ -1305,6 +1305,9 @@ Verification
 The self-checking testbench drives the north ports and checks every return
 against its own model of this specification. It has one run for each plusarg
 ``+test=NAME``, and the races and history runs also run with a second seed.
+The sign-off configuration allows twelve runs, so the settle test follows the
+history run of the second seed in the same run (``+then=settle``), after a
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -1339,6 +1342,11 @@ against its own model of this specification. It has one run for each plusarg
      - counting, threshold, disable handshake, full list, stuck cells with
        scrubbing off and under back-to-back traffic, EVICT during a repair,
        migration reads of listed lines
+   * - settle
+     - a repair READ that finds its line POISONED ends the repair, and one that
+       finds it CORRECTED while the demand read of that cycle is POISONED does
+       not, so the line is written back. Sixteen settled entries can all be
+       replaced, without ``history_overflow``
    * - races
      - every case in which requests meet on one line or one bank buffer, as
        listed in the interface document, and the maintenance sequences of

@@ -25,6 +25,8 @@ package l3d_tb_tests_pkg;
   // Gaps in a stream of demand reads that let a repair's READ and then its WRITE into a held bank
   localparam int HOLD_FIRST_GAP = 12;
   localparam int HOLD_SECOND_GAP = 30;
+  // Demand reads of a poisoned line that cover a repair's READ, write-back and confirming READ
+  localparam int SETTLE_STREAM = 60;
   localparam int MBIST_MIN_CYCLES = 4 * 10 * 256 + 256;
   localparam int MBIST_MAX_CYCLES = 11999;
   // Cycles from a read's req_q cycle to the read counters
@@ -1251,6 +1253,57 @@ package l3d_tb_tests_pkg;
       check_counters();
     endtask
 
+    // Maintenance READs that end a pending repair, and one that must not
+    task test_settle();
+      int line;
+      int poisoned_line;
+      int lines [$];
+      bit [63:0] value;
+      ready_mode = READY_ALWAYS;
+      remove_faults();
+      if (reset_low) power_on_reset();
+      else quick_reset();
+
+      // Repair READ finds CORRECTED while every demand read finds POISONED in another bank. The
+      // repair stays pending, so the line is written back and confirmed.
+      poisoned_line = line_in(6, 61);
+      line = line_in(5, 60);
+      send_fill(poisoned_line, random_line(), 1'b1);
+      inject(83);
+      send_fill(line, random_line());
+      send_read(line);
+      repeat (SETTLE_STREAM) send_read(poisoned_line);
+      idle(20);
+      send_read_repaired(line);
+      check_history(line, 1, 1, 0, 0);
+
+      // Repair READs that find poisoned lines end their repairs
+      quick_reset();
+      for (int index = 0; index < 16; index++) begin
+        line = line_in(index % 8, 70 + index);
+        lines.push_back(line);
+        inject(36 * index + 5);
+        send_fill(line, random_line());
+        send_read(line);
+        send_fill(line, random_line(), 1'b1);
+      end
+      idle(60);
+      foreach (lines[index]) check_history(lines[index], 1, 1, 0, 0);
+      foreach (lines[index]) send_read_unrepaired(lines[index]);
+
+      // Every entry can be replaced, so one more corrected line takes an entry without overflow
+      line = line_in(3, 90);
+      inject(200);
+      send_fill(line, random_line());
+      send_read(line);
+      idle(60);
+      check_history(line, 1, 1, 0, 0);
+      read_cfg(REG_STATUS, value);
+      if (value[1]) board.fail(cycle, $sformatf("history_overflow set by line 0x%03h, with no repair pending in any entry", line));
+      send_read_repaired(line);
+      check_counters();
+    endtask
+
     task test_races();
       int line;
       int hot [$];
@@ -2296,8 +2349,31 @@ package l3d_tb_tests_pkg;
       board.initialise();
     endfunction
 
-    // The run ends with its verdict as the last line.
+    task run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "mbist": test_mbist(1'b0);
+        "mbist_fault": test_mbist(1'b1);
+        "mbist_clear": test_mbist_clear();
+        "ecc": test_ecc();
+        "history": test_history();
+        "settle": test_settle();
+        "races": test_races();
+        "config": test_config();
+        "reset": test_reset();
+        "list_full": begin
+          test_list_full();
+          wait_quiet();
+          reset_assert();
+          test_list_full_results();
+        end
+        default: board.fail(0, $sformatf("unknown test '%s'", name));
+      endcase
+    endtask
+
+    // The run ends with its verdict as the last line. +then=NAME adds a second test, from a reset.
     task run(string test_name, longint max_cycles);
+      string next_name;
       this.test_name = test_name;
       trace = $test$plusargs("trace");
       fork
@@ -2309,24 +2385,12 @@ package l3d_tb_tests_pkg;
           $finish;
         end
       join_none
-      case (test_name)
-        "workload": test_workload();
-        "mbist": test_mbist(1'b0);
-        "mbist_fault": test_mbist(1'b1);
-        "mbist_clear": test_mbist_clear();
-        "ecc": test_ecc();
-        "history": test_history();
-        "races": test_races();
-        "config": test_config();
-        "reset": test_reset();
-        "list_full": begin
-          test_list_full();
-          wait_quiet();
-          reset_assert();
-          test_list_full_results();
-        end
-        default: board.fail(0, $sformatf("unknown test '%s'", test_name));
-      endcase
+      run_test(test_name);
+      if ($value$plusargs("then=%s", next_name)) begin
+        wait_quiet();
+        run_test(next_name);
+        test_name = {test_name, " then ", next_name};
+      end
       wait_quiet();
       if (board.pending.size() != 0) begin
         board.fail(cycle, $sformatf("%0d returns still expected at the end", board.pending.size()));
