@@ -144,6 +144,11 @@ $(BANK_FINAL)/6_final.odb: $(BANK_ECO1)/6_final.odb
 
 bank: $(BANK_FINAL)/6_final.odb
 
+# The second round's recipe writes the final GDS beside the database. The top's ECO merges that GDS,
+# so a clean build needs a rule that names it.
+$(BANK_FINAL)/6_final.gds: $(BANK_FINAL)/6_final.odb
+	test -f $@
+
 # Each timing view is written in a session of its own (views_timing.tcl).
 $(BANK_PLACED_VIEWS)/l3d_bank.lef: $(BANK_RESULTS)/3_place.odb
 	mkdir -p $(BANK_PLACED_VIEWS)
@@ -229,8 +234,11 @@ slice-eco: $(SLICE_FINAL)/6_final.odb
 
 # The top's ECO merges its GDS with the final bank's layout (its flow reads the final bank's views), which
 # sign-off reads as the bank's own.
-$(SLICE_FINAL)/6_final_bank.gds: $(SLICE_FINAL)/6_final.odb
-	cp $(SLICE_FINAL)/6_final.gds $@
+$(SLICE_FINAL)/6_final.gds: $(SLICE_FINAL)/6_final.odb
+	test -f $@
+
+$(SLICE_FINAL)/6_final_bank.gds: $(SLICE_FINAL)/6_final.gds
+	cp $< $@
 
 slice: $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final_bank.gds $(BANK_FINAL_VIEWS)
 
