@@ -574,6 +574,18 @@ placement and the flow's own estimate of the wires. Area is the die. DRC is coun
      - incremental, not reported
      - 0 router violations, LVS passed
      - 176,181
+   * - rebuild-1
+     - both
+     - ``make signoff`` from a clean clone: the first invocation stopped before the top's ECO on a missing rule
+       for the bank's final GDS, the second (with the rule) built the top's ECO rounds; bank-signoff-20 and 21
+       (OPEN: routing), slice-signoff-14 (OPEN: electrical, levels; record passes). Every figure as release-6;
+       flat timing and clock arrivals fail as listed
+     - +9.8 (top, extracted, func)
+     - 0
+     - +10.1 (top, FF)
+     - incremental, not reported
+     - bank 1 router violation, top 0; LVS passed
+     - 176,181
 
 Records: flat-timing-1.rst, bank-signoff-1.rst, bank-place.rst (bank-place-1 and 2), bank-grt-1.rst, bank-grt-2.rst, bank-grt-3.rst (bank-grt-3 and 4),
 slice-place.rst (slice-place-1 and 2), slice-place-3.rst (top-1 to top-5), bank-route-1.rst,
@@ -600,4 +612,5 @@ release-4.rst (the disabled-list mend laid out: the top rebuilt, the four sign-o
 views), release-5.rst (the history mend and the top's two timing fixes laid out: the causes of release-4's
 misses, the top rebuilt, the bank's ECO rounds again, the four sign-off runs, the project's checks and views), release-6.rst (the top's clock branches and north
 output drivers mended in two ECO rounds on release-5's routed top, the four sign-off runs in order, the project's
-checks and views).
+checks and views), rebuild-1.rst (``make signoff`` from a clean clone, the missing rule for the bank's final GDS,
+both levels rebuilt to release-6's figures).

@@ -26,7 +26,10 @@ The design is **not signed off**. RTL freeze is declared (nukupuu-l3d specificat
 
 The current layout is release-6 (runs/release-6.rst): release-5's routed databases of both levels, the bank
 through its two ECO rounds and the top through its two (runs/slice-eco.rst). Each level's recorded sign-off run
-came first, then its release run, which judges the figures just recorded.
+came first, then its release run, which judges the figures just recorded. `make signoff` from a clean clone
+(runs/rebuild-1.rst) rebuilt both levels to the same figures: bank-signoff-20 and 21 OPEN on routing,
+slice-signoff-14 OPEN on electrical and levels, all three passing record, with flat timing and clock arrivals
+failing as listed below.
 
 - `l3d_bank`: bank-signoff-19 (recorded) SIGNOFF OPEN, 26 checks passed; bank-release-8 SIGNOFF FAIL under the
   release bars, 27 passed. Setup +33.9 ps in func and +11.4 ps in capture at SS, hold +5.9 ps at FF, no slew miss,
